@@ -482,12 +482,18 @@ ID. A posted request waits in the request FIFO until an entry is free. The
 allocation pointer names the next entry to examine. To place a request, the
 table examines entries from the pointer upwards (wrapping from 1,023 to 0),
 marks each entry that it passes over as lapped, takes the first free entry,
-clears its lapped mark and sets the pointer to the entry after it. Posting
-stops, and the FIFO fills, only while all 1,024 entries are in use.
+clears its lapped mark and sets the pointer to the entry after it. The
+table places a post in at most 32 core cycles, so it keeps up with a post
+every fourth ring cycle. Posts that come faster, or while all 1,024 entries
+are in use, wait in the request FIFO, and ``POST`` refuses them once it is
+full. Firmware repeats a refused post.
 
 Age is the pick order. An entry ranks by its lapped mark first (lapped
 entries before all others), then by its distance from the pointer upwards,
-``(ID - pointer) mod 1024``, smallest first.
+``(ID - pointer) mod 1024``, smallest first. The picks of a pass use the
+pointer and the lapped marks as they stand at the epoch latch: no post is
+placed from the latch until the last pick. Among lapped entries this order
+is not always the order of allocation, and that is accepted.
 
 Passes
 ~~~~~~
@@ -502,7 +508,11 @@ A request is eligible when its first context has been written, it is not in
 flight (picked for the pass that is running while the picks are made), it
 has not had a pass in the latched epoch, and, if its pass will end it, the
 result collector has room to reserve for the result. At least one epoch
-must be complete.
+must be complete. The collector's free room is taken once, at the latch,
+and spent by the picks in order: engine 0's picks first, and within one
+engine from cluster 0 upwards. A pick that would end its request and finds
+no room left is not made, and that cluster takes its oldest request with
+dwell left instead.
 
 The scheduler tracks each request's epochs. When the latched epoch moves
 on, a request that had a pass in the previous latched epoch is due in the
@@ -588,10 +598,31 @@ during reset.
 
 Requests that were acknowledged but still in a FIFO are lost in either
 reset. After a core reset the first sample word taken is word 0 of epoch 0,
-and the table is empty with the pointer at 0. The first access after a
-reset ends is served like any other: a flit in the first ring cycle after
-the ring node leaves reset is handled, and a sample word in the first core
-cycle after release is taken.
+and the table is empty with the pointer at 0.
+
+The synchronizers and the reset pipeline set fixed delays, counted in
+rising clock edges after the pin changes (one more when the pin changes
+inside the first synchronizer stage's setup window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - ``result_valid`` low after ``core_rst_n`` falls
+     - 5th ``core_clk`` edge
+   * - first sample word taken after ``core_rst_n`` rises
+     - the word sampled at the 5th ``core_clk`` edge
+   * - ``ring_out_valid`` low after ``ring_rst_n`` falls
+     - 3rd ``ring_clk`` edge
+   * - first flit handled after ``ring_rst_n`` rises
+     - the flit sampled at the 3rd ``ring_clk`` edge
+   * - ``POST`` and ``CODE_DATA`` refused after ``core_rst_n`` falls
+     - from the 3rd ``ring_clk`` edge
+
+Until these edges the logic behind a port runs on, so a transfer that it
+makes is genuine. The first access at the edge given is served like any
+other.
 
 Cluster ports
 -------------
@@ -721,7 +752,10 @@ pass: word ``w = floor((p - 1/2) / 64)`` (modulo 64, from the start position
 of its two words, the engine asks for the word after it with a code request
 on the return port, and the word arrives at most 96 cycles after the request
 leaves the cluster. The word replaces the lower of the two, which the tag's
-``b`` bit names. An engine asks for no word after pass cycle 3,840.
+``b`` bit names. Requests leave the cluster in pass cycles 1 to 3,860 and no
+later. A late tap that enters word 63, which holds only 60 chips, as late as
+pass cycle 3,853 still needs word 0 before the pass ends, and the limit
+leaves room for every engine to send its request after that.
 
 .. list-table:: Return beats
    :header-rows: 1
@@ -739,6 +773,8 @@ leaves the cluster. The word replaces the lower of the two, which the tag's
        Q_prompt >>> 3}``
 
 A result is a header followed by its five data beats in consecutive cycles.
+A data beat can have any value in bits ``[31:30]``, so a receiver counts the
+five beats after a header instead of decoding them.
 Results of one pass leave the cluster after the pass ends, in pass cycles 0
 to 127 of the next pass. A cluster never offers more than one beat a cycle,
 and code requests wait while a result is being sent.

@@ -1,0 +1,269 @@
+Stibnite-COR specification
+==========================
+
+Stibnite-COR is the shared GNSS correlator pool of the phone application
+processor. Firmware posts channel-tap requests (PRN, Doppler, code phase,
+dwell) over the chip's register ring. The pool correlates each request
+against the newest complete millisecond of front-end samples, one pass per
+epoch for as many epochs as the dwell asks, and streams the result to the
+baseband processor. The block is built in ASAP7 at 982.08 MHz, 60 times the
+front end's 16.368 MHz sample clock, as a top level with nine 256x128 SRAMs
+and one hardened cluster, with four 256x64 SRAMs, placed four times.
+
+What is seen at the ports and registers, with the arithmetic that fixes
+every result bit, is in the interface specification (doc/interface.rst).
+This document gives the architecture, the timing of a pass, the clocks and
+the physical plan. The floorplan's derived numbers are in doc/floorplan.rst
+and the budgets at the cluster boundary in doc/integration.rst.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Planned cells
+   * - top
+     - ``stibnite_cor``
+     - 1
+     - 9 x ``fakeram_256x128``
+     - 30,000 (limit), see "Sizes"
+   * - cluster
+     - ``cor_cluster``
+     - ``u_cluster_0`` to ``u_cluster_3``
+     - 4 x ``fakeram_256x64`` each
+     - 23,000 each
+
+Each level has its own sign-off configuration (signoff/stibnite_cor.toml,
+signoff/cor_cluster.toml). The cluster is tested where it stands, by the
+top's testbench.
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``core_clk``
+     - 982.08 MHz (1.01825 ns)
+     - 100 MHz
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+
+Capture is timed by the functional mode. In shift mode ``scan_en`` and
+``test_mode`` are 1.
+
+Operation
+---------
+
+An epoch is 4,092 sample words of four complex samples. The front end
+delivers a word every 240 cycles nominally, and words may come as often as
+every third cycle, so an epoch lasts at least 12,276 cycles. The spine
+counts epochs from the core reset.
+
+The pool runs in passes of 4,108 cycles: 4,092 cycles in which the spine
+replays the newest complete epoch to all clusters in step, one word a cycle,
+and a gap of 16 cycles in which every engine takes its next context. Each
+engine serves one request a pass, so 12 engines serve
+``12 x 982,080 / 4,108 = 2,868.8`` request passes per millisecond. The
+gap never stretches, and nothing holds a pass: neither a bank nor the result
+stream. A request takes one pass in each of ``dwell`` consecutive epochs.
+Since an epoch lasts at least 2.98 passes, every epoch is latched for at
+least two passes, and the latched epoch moves by exactly one when it
+changes.
+
+The throughput limit of 2,865 requests per millisecond leaves 0.13% of the
+pass slots, so in the sustained dwell-1 workload no engine may sit out a
+pass. The result collector holds two passes of results (24), because the
+reservations of the running pass are still outstanding when the picks of
+the next are made.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``cor_ring_node``
+     - top, ``ring_clk``
+     - ring stop; posts and code writes into the core through two
+       asynchronous FIFOs; ``STATUS`` and ``EPOCH`` from snapshots; refuses
+       writes it cannot take
+   * - ``cor_sample_buffer``
+     - top
+     - packs words into rows of the 2 ms ring (4 x 256x128), replays the
+       latched epoch one word a cycle
+   * - ``cor_code_feeder``
+     - top
+     - 32 E1 codes in 4 x 256x128; the two first words of each E1 pick,
+       then words on request
+   * - ``cor_scheduler``
+     - top
+     - request table (1 x 256x128 for the request words, per-entry state in
+       flops), allocation pointer, first contexts, one pick per cluster per
+       cycle with the bank marked
+   * - ``cor_result_collector``
+     - top
+     - assembles return beats into results, grants room for final passes,
+       drives the result stream
+   * - ``cor_spine``
+     - top
+     - pass frame, epoch latch, hub broadcast and port registers, code bus
+       arbitration, reset distribution
+   * - ``cor_engine``
+     - cluster, ``ENGINES`` copies
+     - carrier and code NCOs, replicas, six coherent sums, energies
+   * - ``cor_swap_ctrl``
+     - cluster
+     - context loads, write-backs and first-context writes on the four
+       256x64 banks
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``cor_sram_256x128``, ``cor_sram_256x64``, ``cor_clock_gate`` and
+``cor_sync``.
+
+Pass timetable
+--------------
+
+Cycle numbers are at the cluster pins, where pass cycle 0 carries sample
+word 0 and gap cycles 0 to 15 come before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - pass 4,044 (64 before the next pass)
+     - epoch latch: the newest complete epoch is latched for the next pass;
+       the sample buffer starts reading ahead
+   * - latch + 1 to latch + 16
+     - picks, one per engine and cycle, all clusters together
+   * - latch + 1 to latch + 40
+     - request words of the picks go to the code feeder
+   * - before gap cycle 16
+     - two E1 code words for each E1 pick, tagged for the next pass
+   * - gap 0
+     - ``smp_epoch`` with the latched epoch number
+   * - gap 0 to ``ENGINES - 1``
+     - issues, engine ``e`` in gap cycle ``e``
+   * - gap ``e + 6``, ``e + 9``
+     - latest arrival of context word 0 and 3 at engine ``e``
+   * - pass 0 to 4,091
+     - sample words
+   * - next pass 0 to 31
+     - write-backs of contexts whose request goes on
+   * - next pass 0 to 127
+     - results of requests that ended
+   * - pass 40 to 4,039
+     - first-context writes
+
+Bank accesses sit at these fixed offsets, so the scheduler needs only to keep
+two picks of one cluster apart in the banks, and no handshake crosses the
+cluster boundary.
+
+Epoch latch and the sample ring
+-------------------------------
+
+Epoch ``n`` is stored in rows ``512 (n mod 2)`` to ``512 (n mod 2) + 511``;
+its last row is half full and is written as soon as the epoch completes. A
+pass replays the latched epoch ``n`` while epoch ``n + 1`` is being
+written into the other half. If ``n + 1`` completes right after the latch,
+epoch ``n + 2`` starts overwriting the half being replayed, one word every
+three cycles at the fastest. The reader runs at one word a cycle and reads
+ahead at the latch, so it stays in front of the writer for the whole pass.
+
+The scheduler and the sample reader use the same latched epoch. An E1
+request's code position counts from an epoch whose number is 0 mod 4, and
+the engine adds ``1023 (n mod 4)`` chips at the request's first pass, with
+``n`` taken from the epoch number that the spine sends in gap cycle 0.
+
+Request life
+------------
+
+A post takes the next free entry from the allocation pointer and builds the
+request's first context, which depends only on the request word: carrier
+phase 0, the code position from the code phase, and for GPS the ``G1`` and
+``G2`` states by jump-ahead. The context is written into the request's home
+bank during a pass. The scheduler keeps, for each entry, whether it is
+allocated, lapped, in flight, and its epoch phase (new, served in the
+latched epoch, due, missed), and knows whether its next pass is the last.
+The rules are in doc/interface.rst, "Requests".
+
+Resets
+------
+
+Both resets are synchronized in their own domain, assertion and release
+alike, so outputs fall at a clock edge and every register uses a
+synchronous reset. Each side of a crossing between the domains is reset by
+either reset, synchronized into its domain. ``test_mode`` bypasses the
+synchronizers. The clusters' reset is pipelined from the top's so that the
+clusters and the top's core units leave reset in the same cycle.
+
+Clocks
+------
+
+``core_clk`` enters at the bottom of the spine. Our own trunk climbs the
+spine to the hub, feeds the four cluster clock pins, which stand equally far
+from it, and branches to the band and to the bottom registers. One flat
+window holds for every register at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - SS
+     - FF
+   * - every flop, flat
+     - 450 ps, within 20 ps
+     - the same tree, within 12 ps
+   * - SRAM clock pins, flat
+     - 30 to 45 ps ahead of their interface registers
+     - 18 to 30 ps ahead
+   * - cluster clock pin to its sinks
+     - about 200 ps
+     - about 120 ps
+   * - flat insertion, limit
+     - 600 ps
+     -
+   * - flat core skew, SRAM clock pins included, limit
+     - 100 ps
+     - 100 ps
+
+SRAM clock pins hang on the register tree, one stage above their interface
+registers, so that they arrive early by the advance above. The advance meets
+the SRAM inputs' 50 ps hold without delay cells.
+
+Port budgets at the top count from the mean clock arrival at the port
+registers. The result outputs thus have ``1018 - 30 - 460 = 528`` ps from
+that arrival for clock-to-output, the output buffer and the wire, whatever
+the insertion delay.
+
+Test
+----
+
+Full scan with SDFH flops, chains of at most 300 flops, balanced and
+stitched by location, one clock per chain: 20 chains in each cluster and 56
+at the top. Clock gates are ICGs behind ``cor_clock_gate`` with SE driven by
+``scan_en``.
+
+Power
+-----
+
+The static IR-drop limit of 3% is shared: 2.4% at the top and 0.6% in the
+cluster, since the drops add. SRAM power is taken as 2 mW per 256x64 and
+4 mW per 256x128 while clocked.
+
+Sizes
+-----
+
+The first synthesis fixes ``ENGINES`` (3 or 4, whichever comes nearer
+23,000 cells per cluster) and the top's planned size. The figures are in
+runs/.
