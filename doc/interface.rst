@@ -464,7 +464,8 @@ A request that ends normally has had ``dwell`` passes. A missed result
 carries the energies of the passes that were made, which is at least one,
 and its prompt fields are 0.
 
-``result_valid`` and ``result_data`` keep to the usual valid/ready rules: a
+The result collector holds 24 results, two passes of 12. ``result_valid``
+and ``result_data`` keep to the usual valid/ready rules: a
 beat is transferred in a cycle in which both ``result_valid`` and
 ``result_ready`` are high, and an offered beat stays unchanged until it is
 transferred. The three beats of one result are offered in order with no
@@ -610,9 +611,9 @@ inside the first synchronizer stage's setup window):
    * - Event
      - Edge
    * - ``result_valid`` low after ``core_rst_n`` falls
-     - 5th ``core_clk`` edge
+     - 6th ``core_clk`` edge
    * - first sample word taken after ``core_rst_n`` rises
-     - the word sampled at the 5th ``core_clk`` edge
+     - the word sampled at the 6th ``core_clk`` edge
    * - ``ring_out_valid`` low after ``ring_rst_n`` falls
      - 3rd ``ring_clk`` edge
    * - first flit handled after ``ring_rst_n`` rises

@@ -119,7 +119,17 @@ def e1_set():
         words.append(word(model.E1, 19, doppler, 16365, 1))
     for phase in (0, 5115, 12000):
         words.append(word(model.E1, 12, 0, phase, 2))
+
+    # Pass start positions at code word edges, one request for each first epoch mod 4. Chip 3,069
+    # puts the late tap into word 63 at pass cycle 3,853, so the early tap needs word 0 by the end.
+    for residue in range(4):
+        for start in E1_EDGE_STARTS:
+            quarter = (round(4 * start) - 4 * model.GPS_CHIPS * residue) % model.E1_PHASES
+            words.append(word(model.E1, 30, 0, model.E1_PHASES - quarter))
     return satellites, words, 8
+
+
+E1_EDGE_STARTS = (63.75, 64.0, 64.25, 4031.75, 4032.0, 4091.75, 0.25, 3069.0)
 
 
 def dwell_set():

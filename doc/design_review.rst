@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, by reviewers who had only the
+requirements and the plan, each working concrete cases through it. The
+first review's findings are DR-1 to DR-15, the second's R2-1 to R2-6. The
+table keeps each failing case, its severity, the fix, and the testbench run
+(``+test=NAME``, doc/testbench.rst) or flow run that covers it. Runs are
+records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - IDs allocated at the tail: a resident dwell-8 request blocks every post
+       for 6 ms once the other 1,023 IDs retire
+     - serious
+     - allocation pointer that skips busy entries; age by pointer order with a
+       lapped mark
+     - ``dwell`` (dwell-8 at ID 0 under dwell-1 traffic); pick model check
+   * - DR-2
+     - E1 first contexts had no epoch reference, so a search across an epoch
+       boundary tested phases 1,023 chips off
+     - serious
+     - epoch counter, E1 phase from an epoch 0 mod 4, 1,023 (n mod 4) chips
+       added at the first pass, first epoch in the result
+     - ``e1`` (first passes on every epoch mod 4, across a boundary)
+   * - DR-3
+     - half-chip E1 taps lose 12 dB at a quarter chip off
+     - serious
+     - E1 taps a quarter chip apart, phase in quarter chips
+     - ``e1`` (quarter-chip steps around a true delay)
+   * - DR-4
+     - back-pressure, an epoch completing in the gap, or a sample every cycle
+       broke a dwell's epoch sequence
+     - serious
+     - a pass never waits; final passes need reserved room; epoch latched
+       once before the picks; words at most every third cycle; missed-epoch
+       outcome
+     - ``hold`` (back-pressure over four epochs, dwell-4 E1); ``dwell``
+       (latch sweep); ``gps`` (samples stopped)
+   * - DR-5
+     - a reset of one domain left stale FIFO pointers, phantom posts and
+       acknowledged posts lost in reset
+     - serious
+     - both sides of each crossing reset by either reset; ``POST`` refused
+       while the ring sees the core in reset
+     - ``ring`` (each reset alone in mid-traffic, access at the first edge)
+   * - DR-6
+     - hold at the 1,242 SRAM inputs needed 15 to 22% of the top's area in
+       buffers
+     - serious
+     - SRAM clock pins one stage above their interface registers, 30 to
+       45 ps early
+     - the next milestone's clock tree run: hold buffers and the flat clock
+       table
+   * - DR-7
+     - boundary hold short by 7 to 13 ps on about 440 cluster inputs
+     - serious
+     - 70 ps minimum input delay at the cluster ports, delay cells at the hub
+     - cluster SDC (doc/integration.rst); flat hold at the next milestone
+   * - DR-8
+     - point feeds over the SRAM band gave 3.4% drop against a 2% share
+     - serious
+     - shares of 2.4% (top) and 0.6% (cluster), feeds along the M9 straps
+     - locked limits; the ir check at the next milestone
+   * - DR-9
+     - a collector for one pass would hold passes up
+     - minor
+     - room granted before final passes; 24 result slots (two passes)
+     - ``workload`` (FIGURE requests_per_ms)
+   * - DR-10
+     - the sizing rule could choose 2 engines
+     - minor
+     - ``ENGINES`` is 3 or 4
+     - first synthesis record in runs/
+   * - DR-11
+     - an epoch's last half row was lost when samples stop
+     - minor
+     - half row written when the epoch completes
+     - ``gps`` (samples stopped after epoch 0)
+   * - DR-12
+     - outputs could transfer while reset is asserted
+     - minor
+     - superseded by R2-3: valids from registers cleared at a clock edge
+     - ``ring``
+   * - DR-13
+     - the top's 15,000 cells was low
+     - minor
+     - first synthesis sets the planned size
+     - first synthesis record in runs/
+   * - DR-14
+     - the clock table allowed 120 ps of skew and was for SS only
+     - minor
+     - one flat window at SS and FF
+     - flat skew check at the next milestone
+   * - DR-15
+     - the throughput limit leaves 0.13% of pass slots
+     - minor
+     - no sit-outs in the dwell-1 workload, measured over whole passes
+     - ``workload``
+   * - R2-1
+     - a result could not be matched to its request, since the ID is chosen
+       after the post has left the ring node
+     - serious
+     - the posted request word is carried in the context and returned in
+       result beat 0
+     - every result check of every run
+   * - R2-2
+     - one initial code word could not cover an E1 pass starting near a
+       word boundary
+     - serious
+     - two adjacent words before each E1 pass, tagged with bit 0 of the
+       word number, from ``floor((p - 1/2) / 64)``
+     - ``e1`` (starts below, at and above a word boundary, and near the end
+       of word 63)
+   * - R2-3
+     - asynchronous gating made ``result_valid`` and ``ring_out_valid``
+       change inside the receiver's setup window
+     - serious
+     - resets synchronized in assertion too; valids from registers
+     - ``ring`` (edge-exact reset checks)
+   * - R2-4
+     - the half-row write of the next epoch overwrote the start of the epoch
+       being replayed
+     - serious
+     - epochs start at rows 0 and 512; the reader reads six rows ahead at
+       the latch
+     - ``dwell`` (epoch completing around the latch)
+   * - R2-5
+     - a 450 ps clock window leaves 56 ps for the result outputs
+     - none
+     - not a fault: the port budgets count from the mean clock arrival at the
+       port registers, so the outputs have 528 ps after that arrival
+     - setup on ``result_*`` in the placed timing and in sign-off timing
+   * - R2-6
+     - two epoch bits could not see a four-epoch gap or give the first epoch
+     - serious
+     - the full epoch number in gap cycle 0, epoch phases in the scheduler,
+       16-bit first epoch in context and result
+     - ``hold`` (final pass held over four epochs); ``dwell``
