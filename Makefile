@@ -1,0 +1,125 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+.DEFAULT_GOAL := help
+
+LEVEL ?= stibnite_cor
+NUM_THREADS ?= 4
+RTL_DIR ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+LEVELS := cor_cluster stibnite_cor
+STAGES := synth floorplan pdn scan global_place detail_place
+CLUSTER_VIEWS := $(BUILD)/cor_cluster/views
+LIB_DIR := $(BUILD)/lib
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+TOOLS := $(shell yosys -V; openroad -version)
+
+# FLOW TARGETS
+# make LEVEL=cor_cluster place    one level through detailed placement
+# make place                      the top, and the cluster under it first
+# make flow                       both levels, the cluster views and the pictures
+.PHONY: help $(STAGES) place views image flow ci-flow
+help:
+	@echo "targets: $(STAGES) place views image flow ci-flow (LEVEL=$(LEVEL), NUM_THREADS=$(NUM_THREADS))"
+
+$(STAGES): %: $(BUILD)/$(LEVEL)/%.odb
+place: detail_place
+views: $(CLUSTER_VIEWS)/cor_cluster.lef
+image: $(BUILD)/$(LEVEL)/placed.png
+flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png) views
+
+# LIBERTY
+# Both tools read plain Liberty, so the kit's compressed views are unpacked once.
+KIT_LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT, \
+    asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+    asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+    asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+LIBS := $(addprefix $(LIB_DIR)/,$(KIT_LIB_NAMES))
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	if [ -e $(KIT_LIBS)/$*.lib.gz ]; then zcat $(KIT_LIBS)/$*.lib.gz > $@; else cp $(KIT_LIBS)/$*.lib $@; fi
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs changes, whatever their dates: each stage
+# has a hash of its inputs, and the file is rewritten only when the hash differs.
+level_of = $(patsubst %/,%,$(dir $1))
+stage_of = $(notdir $1)
+common_inputs = flow/common.tcl flow/$1.tcl constraints/$1.sdc
+rtl_of = $(shell tclsh flow/rtl_files.tcl $(RTL_DIR) $1)
+synth_inputs = $(call common_inputs,$1) flow/synth.tcl flow/abc.script flow/rtl_files.tcl flow/link.tcl $(call rtl_of,$1)
+floorplan_inputs = $(call common_inputs,$1) flow/floorplan.tcl
+pdn_inputs = $(call common_inputs,$1) flow/pdn.tcl
+scan_inputs = $(call common_inputs,$1) flow/scan.tcl
+global_place_inputs = $(call common_inputs,$1) flow/place.tcl
+detail_place_inputs = $(call common_inputs,$1) flow/detail_place.tcl
+views_inputs = $(call common_inputs,$1) flow/views.tcl
+image_inputs = flow/image.tcl flow/image.py
+
+.PHONY: FORCE
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(TOOLS) threads $(NUM_THREADS) rtl $(RTL_DIR)"; \
+	   sha256sum $(call $(call stage_of,$*)_inputs,$(call level_of,$*)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES
+flow_env = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NUM_THREADS=$(NUM_THREADS) SDC_FILE=constraints/$1.sdc \
+    LIB_DIR=$(LIB_DIR) RTL_DIR=$(RTL_DIR) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
+run_openroad = $(call flow_env,$1) openroad -no_init -exit flow/$2.tcl > $(BUILD)/$1/$3.log 2>&1 \
+    || { tail -n 30 $(BUILD)/$1/$3.log; exit 1; }
+cluster_views_for = $(if $(filter stibnite_cor,$1),$(CLUSTER_VIEWS)/cor_cluster.lef)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash | $(LIBS)
+	@echo "synth $*"
+	$(call flow_env,$*) yosys -c flow/synth.tcl > $(BUILD)/$*/synth.log 2>&1 || { tail -n 30 $(BUILD)/$*/synth.log; exit 1; }
+
+$(BUILD)/%/synth.odb: $(BUILD)/%/synth.v $$(call cluster_views_for,$$*)
+	$(call run_openroad,$*,link,link)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash $(BUILD)/%/synth.odb
+	$(call run_openroad,$*,floorplan,floorplan)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.hash $(BUILD)/%/floorplan.odb
+	$(call run_openroad,$*,pdn,pdn)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.hash $(BUILD)/%/pdn.odb
+	$(call run_openroad,$*,scan,scan)
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.hash $(BUILD)/%/scan.odb
+	$(call run_openroad,$*,place,global_place)
+
+$(BUILD)/%/detail_place.odb: $(BUILD)/%/detail_place.hash $(BUILD)/%/global_place.odb
+	$(call run_openroad,$*,detail_place,detail_place)
+
+# CLUSTER VIEWS
+# One session per corner: with several corners loaded, every view gets the slow corner's
+# clock-to-output.
+$(CLUSTER_VIEWS)/cor_cluster.lef: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/detail_place.odb
+	@mkdir -p $(@D)
+	for corner in ss ff tt; do \
+	    CORNER=$$corner TIMING_VIEWS=1 $(call flow_env,cor_cluster) openroad -no_init -exit flow/views.tcl \
+	        > $(BUILD)/cor_cluster/views_$$corner.log 2>&1 || { tail -n 30 $(BUILD)/cor_cluster/views_$$corner.log; exit 1; }; \
+	done
+
+# PICTURES
+$(BUILD)/%/placed.png: $(BUILD)/%/detail_place.odb $(BUILD)/%/image.hash
+	$(call run_openroad,$*,image,image)
+	IMAGE_DEF=$(BUILD)/$*/placed.def IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(KIT_LEFS)/fakeram_256x64.lef $(KIT_LEFS)/fakeram_256x128.lef $(call cluster_views_for,$*)" \
+	    klayout -zz -r flow/image.py > $(BUILD)/$*/image_png.log 2>&1
+
+# CI
+# The cluster through global placement, then the checks that the placed database must pass.
+ci-flow: $(BUILD)/cor_cluster/global_place.odb
+	$(call run_openroad,cor_cluster,check,check)
+	@cat $(BUILD)/cor_cluster/check.rpt
+	@! grep -E "WARNING STA-[0-9]+\].*(not found|matches nothing)" $(BUILD)/cor_cluster/check.log
+
+-include mk/*.mk

@@ -1,0 +1,251 @@
+Floorplan
+=========
+
+Stibnite-COR is laid out at two levels. The cluster ``cor_cluster`` is hardened
+once, with its four 256x64 context banks, and placed four times at the top
+``stibnite_cor``, which also holds the nine 256x128 SRAMs, the spine logic and
+the ring node. Every size below is derived from the first synthesis of the
+current RTL and from the rules of the specification's floorplan, and the flow
+scripts compute the positions from these few numbers. Coordinates are in um
+from the lower-left corner of the die.
+
+All widths sit on a 0.432 um grid (placement sites of 0.054 um and the M1, M3
+and M5 tracks), and heights on a 2.16 um grid (rows of 0.27 um and M4 tracks of
+0.048 um). Each core sits 1.08 um (four rows) inside its die.
+
+Cluster
+-------
+
+Size
+~~~~
+
+The first synthesis gave 32,274 cells and 4,071 um2 of standard cells,
+including 4,432 flops and 106 clock gates. The banks take
+4 x 16.72 x 42.0 = 2,809 um2. At the specification's 53% the core needs
+
+   (4,071 + 2,809) / 0.53 = 12,981 um2.
+
+We keep the proportions of the specification's first cut and round up to the grid: a die of
+127.008 x 108.0 um and a core of 124.848 x 105.84 = 13,214 um2. With the tap
+cells the floorplan holds 52.5%. The scan flops add 0.073 um2 each, which
+brings the placed design to about 55%. Per unit, an engine is about 9,700
+cells (correlator 2,900, NCO with its code window 3,700, squarer 1,000), the
+swap controller 2,200, and the port registers and bank interface 1,100.
+
+Banks
+~~~~~
+
+The four banks stand in a row on the south edge, 2.16 um above the die edge
+(one row pair inside the core, on an M4 track). A fakeram has all its pins on
+one edge, so the banks form two back-to-back pairs: R0 puts the pins on the
+west edge and MY on the east edge, and every pin edge faces a channel of bank
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (by name order)
+     - Orientation
+     - x
+     - Pin edge faces
+   * - bank 0
+     - R0
+     - 15.552
+     - west channel, 14.5 um
+   * - bank 1
+     - MY
+     - 32.272
+     - middle channel, 29.0 um
+   * - bank 2
+     - R0
+     - 78.030
+     - middle channel
+   * - bank 3
+     - MY
+     - 94.750
+     - east channel, 14.5 um
+
+The middle channel serves two pin edges, so it gets twice the width of the
+outer ones. Rows stop 2 um from each bank. The engines and the swap
+controller take the 62 um above the banks, where the placer keeps them.
+
+Pins
+~~~~
+
+All 179 signal ports are on the east edge on M4, every third track
+(0.144 um), running down from 1 um below the north-east corner in groups:
+issue, return, ``core_clk``, ``rst_n``, samples, code bus, test controls and
+scan. The groups are 0.432 um apart, so the clock pin has free tracks on both
+sides. The lowest pin sits 28.7 um below the corner, within the 30 um that
+the specification's floorplan allows. The pins thus face the hub in all four placements.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the row rails (0.018 um). M5 straps 0.12 um wide run north to
+south in VDD and VSS pairs 0.072 um apart at a 5.4 um pitch, joined to the
+rails by via stacks, and they are the block's supply pins. They also cross the
+banks, whose supply bars run on M4 across the whole macro, and vias join the
+two where they cross. Nothing is drawn above M5, so the top connects from M6.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The width is set by two clusters, two 12 um channels and the spine:
+
+   W = 2 x (1.08 + 127.008 + 12) + 50 = 330.18, rounded to 330.048 um.
+
+The spine is then 49.9 um wide (x = 140.088 to 189.960). The right-hand
+clusters must stay below 2H/3, with the upper pair's top at
+1.08 + 2 x 108 + 12 = 229.08 um, so
+
+   H = 1.5 x 229.08 = 343.62, rounded up to 345.6 um.
+
+The notch is the upper-right third, x >= 220.032 and y >= 230.4
+(110.0 x 115.2 um). It has no rows, a placement blockage and routing
+obstructions on M1 to M9, which also keep the power grid out of it.
+
+The top's first synthesis gave 83,627 cells and 10,444 um2 of standard cells
+(14,814 flops). Without the notch, the clusters and the SRAMs, the core leaves
+32,400 um2 of rows, so the top's own logic fills about a third of them (36%
+after the scan swap). The spine and band are therefore set by the clusters and
+the SRAMs, not by the top's logic.
+
+Clusters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin
+     - Ports face
+   * - ``u_cluster_0``
+     - R0
+     - (1.080, 1.104)
+     - spine, upper end
+   * - ``u_cluster_1``
+     - MY
+     - (201.960, 1.104)
+     - spine, upper end
+   * - ``u_cluster_2``
+     - MX
+     - (1.080, 121.080)
+     - spine, lower end
+   * - ``u_cluster_3``
+     - R180
+     - (201.960, 121.080)
+     - spine, lower end
+
+The channel between the pairs is 11.976 um and the channels beside the spine
+12 um. A cluster's M4 pins sit on its own tracks; a copy flipped in y stays on
+the top's tracks only when its origin is offset by half a track, hence the
+1.104 and 121.080 origins. All cluster ports therefore meet at the spine's
+centre, level with the channel between the pairs, where the hub is.
+
+Band
+~~~~
+
+The band lies above the upper pair and left of the notch. The nine SRAMs
+(16.72 x 84 um) stand flush with the top edge (y = 260.496) in one row, in
+back-to-back pairs whose pin edges face channels of interface registers. The
+band is 218.95 um wide, of which the SRAMs take 150.48. After 10 um for the
+ring node at the left end, the rest gives 12.96 um to each channel between
+pairs and 6.6 um at the notch side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SRAMs, x of each (orientation)
+   * - request table
+     - 11.070 (MY)
+   * - code feeder
+     - 40.750 (R0), 57.470 (MY), 87.150 (R0), 103.870 (MY)
+   * - sample buffer
+     - 133.550 (R0), 150.270 (MY), 179.950 (R0), 196.670 (MY)
+
+The sample buffer thus sits over the spine, the code feeder over the
+upper-left cluster, and the request table beside the ring node. The flow finds
+the SRAMs of each unit by the unit's instance name and places them in name
+order. Between the upper-left cluster and the band, 31 um of rows remain for
+the scheduler and the code feeder's logic.
+
+Pins
+~~~~
+
+The 360 pins of the clock, samples, results, resets of the core domain, test
+controls and scan leave at the bottom edge of the spine, alternating between M5
+and M7 at 0.096 um, over 34.6 um centred on the spine. Each layer thus keeps a
+pitch of 0.192 um. From left to right: scan ports of the two left clusters,
+half of the top's own chains, samples, ``core_rst_n``, ``scan_en``,
+``test_mode``, ``core_clk``, ``result_ready``, ``result_valid``,
+``result_data``, the other half of the top's chains, and the scan ports of
+the two right clusters. The side of a cluster's scan port is found from the
+instance that the port's net reaches.
+
+The 100 ring pins (``ring_clk``, ``ring_rst_n``, both flit buses and their
+valids) are on the left edge in the band, alternating between M4 and M6 and
+centred on the SRAM row.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - spine and band, over the SRAMs
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - everywhere, joins the clusters' M5 pins
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - everywhere
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - everywhere, and three extra straps over the band
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - everywhere, supply pins
+
+The nine SRAMs draw about 2 W/mm2 in the band, so M8 gets a strap between each
+pair of regular ones there, which doubles its metal over the SRAMs. Vias
+between M6 and M7 and between M7 and M8 are placed at a cut pitch of 0.08 um,
+and between M8 and M9 at 0.114 um, to keep the deck's cut spacing. Signals use
+M1 to M7, and M8 and M9 carry power only.
+
+Open points
+-----------
+
+The figures above rest on the RTL as first synthesized, and the sizes are
+recomputed when it changes. The top's 83,600 cells, 61,900 of them in the
+scheduler, are far over its ceiling of 30,000 cells. The cluster's outer bank
+channels stay nearly empty after placement, because the four banks share their
+write and address buses with logic in the middle channel, and global routing
+will show whether the 14.5 um they take is needed.

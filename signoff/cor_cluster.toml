@@ -1,0 +1,68 @@
+include = "signoff/cor_cluster.limits.toml"
+design = "designs/cor_cluster.json"
+
+[files]
+synth = "build/cor_cluster/synth.v"
+odb = "build/cor_cluster/final.odb"
+gds = "build/cor_cluster/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cor_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cor_cluster.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "code_*"
+modes = ["func"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "issue_*"
+modes = ["func"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+output_ns = [-0.02, 0.71825]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.07, 5.0]
+output_ns = [-0.02, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops with scan flops and stitches the chains after synthesis"
