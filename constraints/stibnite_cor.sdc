@@ -119,8 +119,9 @@ if {!$case_analysis_on} {
     set test_controls [get_ports {scan_en test_mode}]
     set_input_delay -clock core_clk 0 $test_controls
     # Both are static while the core clock runs at speed, and sign-off holds them by case
-    # analysis. Here they only need a bound that keeps their fan-out trees within a cycle.
-    set_max_delay -ignore_clock_latency $core_period -from $test_controls
+    # analysis. They change only in scan test, where the shift clock leaves 6 ns after the
+    # 4 ns input budget, so their fan-out trees are bounded to 5 ns and need no gain buffering.
+    set_max_delay -ignore_clock_latency 5000 -from $test_controls
     set_false_path -hold -from $test_controls    ;# static, so no hold check
 }
 

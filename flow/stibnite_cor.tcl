@@ -144,8 +144,7 @@ set place_density 0.6
 # At 84,000 cells the timing-driven placer ran for over 20 minutes in its own buffering passes,
 # so the top is placed for wire length and repaired afterwards.
 set place_timing_driven 0
-# scan_en reaches 15,000 flops across the die within a cycle. Plain buffering strings it into
-# chains that arrive after 3 ns; gain buffering builds a tree that arrives in about 0.8 ns.
-set place_buffer_gain 4.0
+# scan_en reaches 15,000 flops; its 5 ns bound is met by plain buffering.
+set place_buffer_gain 0
 set place_setup_margin 0
 set place_max_utilization 75

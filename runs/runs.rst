@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner with
+the SDC's 5% derates and 30 ps setup uncertainty, estimated wires and ideal
+clocks, until the clock tree is built. The top's timing rests on the placed
+cluster's abstract, so it is an estimate. Hold, overflow and DRC come with the
+clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `a <2026-12-20-a-first-placement.rst>`_
+     - a53e8ac
+     - cor_cluster
+     - detailed placement
+     - +30.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,671
+     - 4,343.5
+   * - `a <2026-12-20-a-first-placement.rst>`_
+     - a53e8ac
+     - stibnite_cor
+     - detailed placement
+     - -5.4
+     - -22.6
+     - not run
+     - not run
+     - not run
+     - 100,383
+     - 13,961.9
