@@ -21,8 +21,8 @@ records in runs/.
      - IDs allocated at the tail: a resident dwell-8 request blocks every post
        for 6 ms once the other 1,023 IDs retire
      - serious
-     - allocation pointer that skips busy entries; age by pointer order with a
-       lapped mark
+     - allocation pointer that skips busy entries; requests that have
+       started rank first, then by pointer order with a lapped mark
      - ``dwell`` (dwell-8 at ID 0 under dwell-1 traffic); pick model check
    * - DR-2
      - E1 first contexts had no epoch reference, so a search across an epoch

@@ -483,15 +483,21 @@ ID. A posted request waits in the request FIFO until an entry is free. The
 allocation pointer names the next entry to examine. To place a request, the
 table examines entries from the pointer upwards (wrapping from 1,023 to 0),
 marks each entry that it passes over as lapped, takes the first free entry,
-clears its lapped mark and sets the pointer to the entry after it. The
-table places a post in at most 32 core cycles, so it keeps up with a post
-every fourth ring cycle. Posts that come faster, or while all 1,024 entries
-are in use, wait in the request FIFO, and ``POST`` refuses them once it is
-full. Firmware repeats a refused post.
+clears its lapped mark and sets the pointer to the entry after it. Placing
+a post takes 17 core cycles, and 2 more for each group of 16 entries that
+the pointer passes without finding a free one. Posting pauses from each
+epoch latch until the picks' table updates are done, about 64 cycles, and
+while a first context waits for its write window. Posts that come faster,
+or while all 1,024 entries are in use, wait in the request FIFO, and
+``POST`` refuses them once it is full. Firmware repeats a refused post.
 
-Age is the pick order. An entry ranks by its lapped mark first (lapped
-entries before all others), then by its distance from the pointer upwards,
-``(ID - pointer) mod 1024``, smallest first. The picks of a pass use the
+Age is the pick order. An entry ranks first by whether it has had a pass
+(a due or missed request ranks before one waiting for its first pass), then
+by its lapped mark (lapped entries before the others), then by its distance
+from the pointer upwards, ``(ID - pointer) mod 1024``, smallest first. With
+a full table the pointer can lap every entry within one pass, so the lapped
+mark alone cannot keep a long dwell ahead of new requests; ranking requests
+that have started first does. The picks of a pass use the
 pointer and the lapped marks as they stand at the epoch latch: no post is
 placed from the latch until the last pick. Among lapped entries this order
 is not always the order of allocation, and that is accepted.
@@ -534,9 +540,9 @@ Collisions and free order
    * - Meeting
      - Outcome
    * - Two eligible requests of one cluster in one bank
-     - the older is picked, the younger waits for a later pass
+     - the one that ranks first is picked, the other waits for a later pass
    * - More eligible requests than engines
-     - the oldest are picked
+     - those that rank first are picked
    * - A final pass without collector room
      - not picked; a younger request with dwell left is picked, or the
        engine sits out

@@ -6,13 +6,12 @@ module cor_sched_entries (
   input  logic [3:0][5:0] line,                   // per cluster, ID[9:4] of the entries touched
   input  logic [3:0][3:0] code_write,             // per cluster and bank
   input  logic [3:0][2:0] code_value,             // per cluster
+  input  logic [3:0]      final_value,            // per cluster, with code_write
   input  logic [3:0]      lapped_clear,           // per cluster, with code_write
   input  logic [3:0][3:0] lap,
-  input  logic [3:0][3:0] final_write,
-  input  logic [3:0]      final_value,
-  output logic [1023:0]   occupied,               // all vectors by request ID
-  output logic [1023:0]   eligible,
-  output logic [1023:0]   missed,
+  output logic [1023:0]   eligible,               // all vectors by request ID
+  output logic [1023:0]   missed,                 // also set on a free entry
+  output logic [1023:0]   continuing,             // has had a pass
   output logic [1023:0]   lapped,
   output logic [1023:0]   final_pass
 );
@@ -34,6 +33,8 @@ module cor_sched_entries (
   // eligible, and an epoch advance sets one bit at a time. It leaves code
   // 000 alone, so a request in flight is handed back as due when the epoch
   // moved meanwhile.
+  // Every bit is stored inverted: the kit's flops have only an inverted
+  // output, which then drives the readers without an inverter.
   for (genvar id = 0; id < 1024; id++) begin : g_entry
     localparam int Cluster = id % 4;
     localparam int Bank = (id / 4) % 4;
@@ -42,29 +43,36 @@ module cor_sched_entries (
     logic       hit;
     logic       write;
     logic [2:0] code;
-    logic       lapped_bit;
-    logic       final_bit;
+    logic [2:0] code_next;
+    logic [2:0] code_stored;
+    logic       lapped_stored;
+    logic       final_stored;
 
     assign hit = selected[Cluster][Line];
     assign write = hit && code_write[Cluster][Bank];
+    assign code = ~code_stored;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (write) begin
-        code <= code_value[Cluster];
-      end else if (advance) begin
-        code <= {code[2] || code[0], code[1] || (code[2] && code[0]), code[0]};
-      end
-      lapped_bit <= (hit && lap[Cluster][Bank]) || (lapped_bit && !(write && lapped_clear[Cluster]));
-      if (hit && final_write[Cluster][Bank]) begin
-        final_bit <= final_value[Cluster];
+        code_next = code_value[Cluster];
+      end else begin
+        code_next = {code[2] || (advance && code[0]), code[1] || (advance && code[2] && code[0]), code[0]};
       end
     end
 
-    assign occupied[id] = !(code[1] && !code[2]);
+    always_ff @(posedge clk) begin
+      code_stored <= ~code_next;
+      lapped_stored <= !((hit && lap[Cluster][Bank]) || (!lapped_stored && !(write && lapped_clear[Cluster])));
+      if (write) begin
+        final_stored <= !final_value[Cluster];
+      end
+    end
+
     assign eligible[id] = code[2];
     assign missed[id] = code[1];
-    assign lapped[id] = lapped_bit;
-    assign final_pass[id] = final_bit;
+    assign continuing[id] = code[0];
+    assign lapped[id] = !lapped_stored;
+    assign final_pass[id] = !final_stored;
   end
 
 endmodule

@@ -8,11 +8,11 @@ module cor_sched_pick
   input  logic            result_cluster,          // clusters 0 and 2, or 1 and 3
   input  logic [1:0]      result_bank,
   input  logic [1:0]      oldest_found,            // per search engine
-  input  logic [1:0][1:0] oldest_class,
+  input  logic [1:0][2:0] oldest_class,
   input  logic [1:0][5:0] oldest_line,
   input  logic [1:0]      oldest_missed,
   input  logic [1:0]      keeping_found,
-  input  logic [1:0][1:0] keeping_class,
+  input  logic [1:0][2:0] keeping_class,
   input  logic [1:0][5:0] keeping_line,
   input  logic            round_start,             // the latch
   input  logic            round_enable,            // with round_start: an epoch is complete
@@ -55,7 +55,7 @@ module cor_sched_pick
     end
   endfunction
 
-  function automatic logic [5:0] rank(input logic [3:0][7:0] key);
+  function automatic logic [5:0] rank(input logic [3:0][8:0] key);
     int pair;
     pair = 0;
     rank = '0;
@@ -71,10 +71,10 @@ module cor_sched_pick
   // First: the oldest eligible request of the bank. Spare: the oldest whose
   // pass leaves the request in the table, for use once the room runs out.
   logic [3:0][3:0]      first_found;
-  logic [3:0][3:0][7:0] first_key;
+  logic [3:0][3:0][8:0] first_key;
   logic [3:0][3:0]      first_missed;
   logic [3:0][3:0]      spare_found;
-  logic [3:0][3:0][7:0] spare_key;
+  logic [3:0][3:0][8:0] spare_key;
 
   always_ff @(posedge clk) begin
     if (result_valid) begin

@@ -9,7 +9,8 @@ module cor_sched_post
   output logic          post_pop,
   input  logic          table_full,
   input  logic          busy,                      // a pick window or a table access runs
-  input  logic [1023:0] occupied,
+  input  logic [1023:0] eligible,
+  input  logic [1023:0] missed,                    // with eligible low: the entry is free
   output logic [9:0]    pointer,
   output logic          scan_valid,                // entry updates of one group of 16 IDs
   output logic [5:0]    scan_line,
@@ -184,7 +185,7 @@ module cor_sched_post
       word <= post_word;
     end
     if (state == READ) begin
-      group <= occupied[{pointer[9:4], 4'd0} +: 16];
+      group <= eligible[{pointer[9:4], 4'd0} +: 16] | ~missed[{pointer[9:4], 4'd0} +: 16];
     end
     if (state == DECIDE) begin
       taken <= {pointer[9:4], found_index};

@@ -103,11 +103,10 @@ module cor_scheduler (
   logic [3:0][2:0]  op_code_value;
   logic [3:0]       op_lapped_clear;
   logic [3:0][3:0]  op_lap;
-  logic [3:0][3:0]  op_final_write;
   logic [3:0]       op_final_value;
-  logic [1023:0]    occupied;
   logic [1023:0]    eligible;
   logic [1023:0]    missed;
+  logic [1023:0]    continuing;
   logic [1023:0]    lapped;
   logic [1023:0]    final_pass;
 
@@ -118,13 +117,12 @@ module cor_scheduler (
     .line        (op_line),
     .code_write  (op_code_write),
     .code_value  (op_code_value),
+    .final_value (op_final_value),
     .lapped_clear (op_lapped_clear),
     .lap         (op_lap),
-    .final_write (op_final_write),
-    .final_value (op_final_value),
-    .occupied    (occupied),
     .eligible    (eligible),
     .missed      (missed),
+    .continuing  (continuing),
     .lapped      (lapped),
     .final_pass  (final_pass)
   );
@@ -152,7 +150,8 @@ module cor_scheduler (
     .post_pop        (post_pop),
     .table_full      (table_full),
     .busy            (busy),
-    .occupied        (occupied),
+    .eligible        (eligible),
+    .missed          (missed),
     .pointer         (pointer),
     .scan_valid      (scan_valid),
     .scan_line       (scan_line),
@@ -179,6 +178,7 @@ module cor_scheduler (
   logic [2:0]       job;
   logic [3:0][255:0] cluster_eligible;
   logic [3:0][255:0] cluster_missed;
+  logic [3:0][255:0] cluster_continuing;
   logic [3:0][255:0] cluster_final;
   logic [3:0][255:0] cluster_lapped;
 
@@ -191,6 +191,7 @@ module cor_scheduler (
       for (int s = 0; s < 256; s++) begin
         cluster_eligible[c][s] = eligible[4 * s + c];
         cluster_missed[c][s] = missed[4 * s + c];
+        cluster_continuing[c][s] = continuing[4 * s + c];
         cluster_final[c][s] = final_pass[4 * s + c];
         cluster_lapped[c][s] = lapped[4 * s + c];
       end
@@ -200,20 +201,26 @@ module cor_scheduler (
   assign job_valid = step >= 6'(STEP_SEARCH) && step < 6'(STEP_SEARCH + 8);
   assign job = 3'(step - 6'(STEP_SEARCH));
 
+  logic [7:0]       job_select;
   logic             result_valid;
   logic [2:0]       result_job;
   logic [1:0]       oldest_found;
-  logic [1:0][1:0]  oldest_class;
+  logic [1:0][2:0]  oldest_class;
   logic [1:0][5:0]  oldest_line;
   logic [1:0]       oldest_missed;
   logic [1:0]       keeping_found;
-  logic [1:0][1:0]  keeping_class;
+  logic [1:0][2:0]  keeping_class;
   logic [1:0][5:0]  keeping_line;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      job_select <= '0;
       result_valid <= 1'b0;
     end else begin
+      job_select <= '0;
+      if (step >= 6'(STEP_SEARCH - 1) && step < 6'(STEP_SEARCH + 7)) begin
+        job_select[3'(step - 6'(STEP_SEARCH - 1))] <= 1'b1;
+      end
       result_valid <= job_valid;
     end
   end
@@ -227,10 +234,10 @@ module cor_scheduler (
       .FIRST_CLUSTER (2 * e)
     ) u_search (
       .clk               (core_clk),
-      .job_cluster       (job[2]),
-      .job_bank          (job[1:0]),
+      .job_select        (job_select),
       .eligible          (cluster_eligible[2 * e +: 2]),
       .missed            (cluster_missed[2 * e +: 2]),
+      .continuing        (cluster_continuing[2 * e +: 2]),
       .final_pass        (cluster_final[2 * e +: 2]),
       .lapped            (cluster_lapped[2 * e +: 2]),
       .line_at_pointer   (line_at_pointer),
@@ -285,6 +292,7 @@ module cor_scheduler (
   logic [1:0][3:0][ENGINES-1:0]      list_valid;
   logic [1:0][3:0][ENGINES-1:0]      list_ends;
   logic [1:0][3:0][ENGINES-1:0][7:0] list_slot;
+  logic [1:0][3:0][ENGINES-1:0]      list_final;     // the next pass ends the request
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -315,6 +323,7 @@ module cor_scheduler (
   rmw_t         rmw_state;
   logic [7:0]   rmw_row;
   logic [1:0]   rmw_column;
+  logic [1:0]   rmw_engine;
   logic         rmw_decrement;
   logic         update_active;
   logic [3:0]   update_index;
@@ -336,7 +345,9 @@ module cor_scheduler (
   logic [1:0][1:0] read_tag_cluster;
   logic [1:0][1:0] read_tag_engine;
 
-  assign busy = step != 6'd0 || update_active || rmw_state != RMW_IDLE;
+  // Posting also holds in the latch cycle itself, so the picks see the
+  // pointer and the lapped marks exactly as they stand at the latch.
+  assign busy = latch || step != 6'd0 || update_active || rmw_state != RMW_IDLE;
   assign table_accept = table_request && !busy;
   assign update_cluster = update_index[1:0];
   assign update_engine = update_index[3:2];
@@ -400,6 +411,7 @@ module cor_scheduler (
     end else if (update_start) begin
       rmw_row <= list_slot[list_select][update_cluster][update_engine];
       rmw_column <= update_cluster;
+      rmw_engine <= update_engine;
       rmw_decrement <= 1'b1;
     end
   end
@@ -417,6 +429,12 @@ module cor_scheduler (
           merged[32 * w +: 32] = table_word;
         end
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rmw_state == RMW_MERGE && rmw_decrement) begin
+      list_final[list_select][rmw_column][rmw_engine] <= dwell_left == 3'd0;
     end
   end
 
@@ -477,7 +495,6 @@ module cor_scheduler (
   logic [3:0][2:0] request_code_value;
   logic [3:0]      request_lapped_clear;
   logic [3:0][3:0] request_lap;
-  logic [3:0][3:0] request_final_write;
   logic [3:0]      request_final_value;
   logic [2:0]      release_count;
 
@@ -487,7 +504,6 @@ module cor_scheduler (
     request_code_value = '0;
     request_lapped_clear = '0;
     request_lap = '0;
-    request_final_write = '0;
     request_final_value = '0;
     release_count = '0;
 
@@ -499,7 +515,6 @@ module cor_scheduler (
             request_line[c] = list_slot[list_select][c][k][7:2];
             request_code_write[c][list_slot[list_select][c][k][1:0]] = 1'b1;
             request_code_value[c] = CODE_FREE;
-            request_lapped_clear[c] = 1'b1;
             release_count = release_count + 3'd1;
           end
         end
@@ -525,16 +540,10 @@ module cor_scheduler (
             request_line[c] = list_slot[!list_select][c][k][7:2];
             request_code_write[c][list_slot[!list_select][c][k][1:0]] = 1'b1;
             request_code_value[c] = advanced ? CODE_DUE : CODE_SERVED;
+            request_final_value[c] = list_final[!list_select][c][k];
           end
         end
       end
-    end
-
-    // final pass flag after a dwell count-down
-    if (rmw_state == RMW_MERGE && rmw_decrement) begin
-      request_line[rmw_column] = rmw_row[7:2];
-      request_final_write[rmw_column][rmw_row[1:0]] = 1'b1;
-      request_final_value[rmw_column] = dwell_left == 3'd0;
     end
 
     // allocation
@@ -542,11 +551,10 @@ module cor_scheduler (
       for (int c = 0; c < 4; c++) begin
         request_line[c] = scan_line;
         request_code_value[c] = CODE_FLIGHT;
-        request_final_value[c] = scan_final;
+        request_lapped_clear[c] = 1'b1;
         for (int b = 0; b < 4; b++) begin
           request_lap[c][b] = scan_lap[4 * b + c];
           request_code_write[c][b] = scan_take[4 * b + c];
-          request_final_write[c][b] = scan_take[4 * b + c];
         end
       end
     end
@@ -556,6 +564,7 @@ module cor_scheduler (
       request_line[grant_id[1:0]] = grant_id[9:4];
       request_code_write[grant_id[1:0]][grant_id[3:2]] = 1'b1;
       request_code_value[grant_id[1:0]] = CODE_NEW;
+      request_final_value[grant_id[1:0]] = scan_final;
     end
   end
 
@@ -566,7 +575,6 @@ module cor_scheduler (
       op_code_value <= {4{CODE_FREE}};
       op_lapped_clear <= '1;
       op_lap <= '0;
-      op_final_write <= '0;
       op_final_value <= '0;
     end else begin
       op_line <= request_line;
@@ -574,7 +582,6 @@ module cor_scheduler (
       op_code_value <= request_code_value;
       op_lapped_clear <= request_lapped_clear;
       op_lap <= request_lap;
-      op_final_write <= request_final_write;
       op_final_value <= request_final_value;
     end
   end

@@ -61,6 +61,56 @@ output_ns = [-0.02, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The same budgets hold in shift mode, against the 10 ns shift period.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "code_*"
+modes = ["shift"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "issue_*"
+modes = ["shift"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.07, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+output_ns = [-0.02, 9.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports meet the port registers' budgets in func mode too.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.07, 0.45]
+output_ns = [-0.02, 0.71825]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

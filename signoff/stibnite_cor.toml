@@ -27,6 +27,72 @@ sdc = ["constraints/stibnite_cor.sdc"]
 name = "shift"
 sdc = ["constraints/stibnite_cor.sdc"]
 
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# The data ports keep their functional budgets in shift mode, where the shift clock also runs them.
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The cluster chains' scan ports reach the clusters' port registers in func mode too.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets and test controls carry no budget, only the board's driver.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
