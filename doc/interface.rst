@@ -544,8 +544,8 @@ Collisions and free order
    * - More eligible requests than engines
      - those that rank first are picked
    * - A final pass without collector room
-     - not picked; a younger request with dwell left is picked, or the
-       engine sits out
+     - not picked; the next request in rank with dwell left is picked, or
+       the engine sits out
    * - A post while the table is full
      - waits in the request FIFO; ``POST`` is refused once the FIFO is
        full

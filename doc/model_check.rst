@@ -35,6 +35,11 @@ same cycle, one request per strobe each. Bank marks are seen by the next
 strobe of the same cluster, which is the one-cycle pick-and-mark step that
 the specification states. No other bypass is modelled.
 
+Both models rank requests by the age rule of the interface specification. A
+request that has had a pass (due or missed) ranks before a new one, then a
+lapped entry before one that is not, then the smaller distance from the
+allocation pointer, ``(ID - pointer) mod ENTRIES``.
+
 Properties
 ----------
 
@@ -92,14 +97,14 @@ cluster in the lowest bit and the bank in the next.
    * - ``cor_messages.m``
      - 4 (one row per bank)
      - 5
-     - 8,617,094
-     - 146 s
+     - 8,457,377
+     - 154 s
      - no error
    * - ``cor_picks.m``
      - 8 (two rows per bank)
      - 5
-     - 6,243,339
-     - 156 s
+     - 6,002,898
+     - 177 s
      - no error
 
 The message model with 8 entries and 6 posts had not finished after 600
@@ -152,9 +157,10 @@ What is left out
 Counterexamples
 ---------------
 
-Each was found with one of the first two decisions above turned off in
-``cor_picks.m`` (``TOKEN_CHAIN`` or ``HOLD_POSTS``). The interface
-specification should state both fixes.
+The first two were found with one of the first two decisions above turned
+off in ``cor_picks.m`` (``TOKEN_CHAIN`` or ``HOLD_POSTS``). The interface
+specification now states both fixes. The third came from the top-level
+testbench and changed the age rule.
 
 **Room reserved twice in one strobe.** With each cluster checking room
 against the count taken at the latch, the model found this trace in 4,136
@@ -174,3 +180,28 @@ stays lapped, takes entry 1 and moves the pointer to 2. At the strobe,
 entry 2 now ranks first and is picked, and entry 0 cannot be picked in that
 pass because its bank is taken. The fix is to hold posts from the latch to
 the last pick strobe, as above.
+
+**Due long dwells starved on a full table.** The first age rule ranked
+entries by the lapped mark and then by distance from the pointer. The
+testbench's dwell run showed a long dwell that missed an epoch while new
+requests were picked ahead of it. With the table full, every placement
+walks from the pointer to the next free entry and marks every entry that it
+passes, so the pointer can lap the whole table within one pass. The lapped
+mark then no longer separates old requests from new ones, and the order
+follows only the pointer, which moves with every post. A due request can
+rank behind new ones at every latch of its epoch and miss it.
+
+Neither Murphi model reported this, because a missed epoch is a legal
+outcome in both. They check that the picks follow the stated order, not
+that the order serves due requests. The reference model shows the case in
+small: 16 entries, 2 clusters of 2 banks, 1 engine, a new epoch every third
+latch, one dwell-8 request and dwell-1 posts that keep the table full. Under
+the old rule the long dwell had passes in four epochs, none in the fifth,
+and ended with the missed flag after four passes. Under the new rule it has
+all eight passes in consecutive epochs.
+
+The fix is to rank a request that has had a pass before a new one, ahead of
+the lapped mark. A missed request also ranks first, so it ends at the first
+pass with collector room even when a lapped new request is at the pointer.
+Both cases are tests of the reference model, and both fail under the old
+rule.

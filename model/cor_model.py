@@ -447,8 +447,11 @@ class Scheduler:
     def bank(self, request_id):
         return (request_id // self.clusters) % self.banks
 
+    # Started requests rank first, because a full table can lap every entry within one pass.
     def age(self, request_id):
-        return (not self.lapped[request_id], (request_id - self.pointer) % self.entries)
+        entry = self.table[request_id]
+        waiting = entry is None or entry.phase == NEW
+        return (waiting, not self.lapped[request_id], (request_id - self.pointer) % self.entries)
 
     # LATCH AND PICKS
 

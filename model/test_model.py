@@ -401,3 +401,55 @@ def test_lapped_entry_ranks_first():
     assert scheduler.lapped[:4] == [True, True, False, True] and scheduler.pointer == 3
     order = sorted((i for i in range(16) if scheduler.table[i]), key=scheduler.age)
     assert order == [3, 0, 1] + list(range(4, 16)) + [2]
+
+
+def test_due_long_dwell_goes_before_new_requests_on_a_full_table():
+    scheduler = Scheduler(entries=16, clusters=2, banks=2, engines=1)
+    long_word = Request(E1, 8, 1, 0, 0).encode()
+    scheduler.post(long_word)
+    long_epochs = []
+    epoch = 0
+    lapped = False
+    for latch in range(30):
+        while scheduler.post(gps()) and not scheduler.fifo:
+            pass
+        assert scheduler.in_use() == 16
+        if latch % 3 == 0:
+            epoch += 1
+        picks, _ = scheduler.latch(True, epoch, 24)
+        entry = scheduler.table[0]
+        if entry is None or entry.word != long_word:
+            continue
+        lapped |= scheduler.lapped[0]
+        if entry.picked_at == scheduler.latches:
+            pick = picks[0][0]
+            assert pick.request_id == 0 and not pick.missed
+            long_epochs.append(epoch)
+        assert entry.phase != model.MISSED
+    assert lapped
+    assert long_epochs == list(range(long_epochs[0], long_epochs[0] + 8))
+
+
+def test_missed_request_ends_at_the_next_pass_with_room():
+    scheduler = Scheduler(entries=16, clusters=1, banks=4, engines=1)
+    for request_id in range(16):
+        scheduler.post(gps(dwell=2 if request_id == 8 else 1))
+    scheduler.table[15] = None
+    scheduler.post(gps())                  # laps 0 to 14
+    scheduler.table[9] = None
+    scheduler.post(gps())                  # laps 0 to 8 again, lands on 9
+    assert scheduler.pointer == 10
+    assert [i for i in range(16) if not scheduler.lapped[i]] == [9, 15]
+
+    picks, _ = scheduler.latch(True, 1, 0)
+    assert picks[0][0].request_id == 8 and not picks[0][0].final
+    for epoch in (1, 2, 3):
+        picks, _ = scheduler.latch(True, epoch, 0)
+        assert picks[0][0] is None
+    assert scheduler.table[8].phase == model.MISSED
+
+    # entry 10 is lapped and at the pointer, but has not started
+    picks, reserved = scheduler.latch(True, 3, 1)
+    pick = picks[0][0]
+    assert pick.request_id == 8 and pick.missed and pick.final and pick.passes == 1
+    assert reserved == 1

@@ -72,8 +72,13 @@ begin
   return (id / CLUSTERS) % BANKS;
 end;
 
+-- A request that has had a pass ranks before a new one, because a full
+-- table can lap every entry within one pass.
 function older(a: id_t; b: id_t): boolean;
 begin
+  if (table[a].phase != NEW) != (table[b].phase != NEW) then
+    return table[a].phase != NEW;
+  end;
   if table[a].lapped != table[b].lapped then
     return table[a].lapped;
   end;
