@@ -59,7 +59,7 @@ scan_inputs = $(call common_inputs,$1) flow/scan.tcl
 global_place_inputs = $(call common_inputs,$1) flow/place.tcl
 detail_place_inputs = $(call common_inputs,$1) flow/detail_place.tcl
 views_inputs = $(call common_inputs,$1) flow/views.tcl
-image_inputs = flow/image.tcl flow/image.py
+image_inputs = flow/image.py
 
 .PHONY: FORCE
 $(BUILD)/%.hash: FORCE
@@ -109,8 +109,7 @@ $(CLUSTER_VIEWS)/cor_cluster.lef: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_c
 
 # PICTURES
 $(BUILD)/%/placed.png: $(BUILD)/%/detail_place.odb $(BUILD)/%/image.hash
-	$(call run_openroad,$*,image,image)
-	IMAGE_DEF=$(BUILD)/$*/placed.def IMAGE_PNG=$@ \
+	IMAGE_DEF=$(BUILD)/$*/detail_place.def IMAGE_PNG=$@ \
 	    IMAGE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(KIT_LEFS)/fakeram_256x64.lef $(KIT_LEFS)/fakeram_256x128.lef $(call cluster_views_for,$*)" \
 	    klayout -zz -r flow/image.py > $(BUILD)/$*/image_png.log 2>&1

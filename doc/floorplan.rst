@@ -108,10 +108,10 @@ The notch is the upper-right third, x >= 220.032 and y >= 230.4
 (110.0 x 115.2 um). It has no rows, a placement blockage and routing
 obstructions on M1 to M9, which also keep the power grid out of it.
 
-The top's first synthesis gave 83,627 cells and 10,444 um2 of standard cells
-(14,814 flops). Without the notch, the clusters and the SRAMs, the core leaves
-32,400 um2 of rows, so the top's own logic fills about a third of them (36%
-after the scan swap). The spine and band are therefore set by the clusters and
+The top's synthesis gave 80,439 cells and 10,151 um2 of standard cells
+(14,822 flops). Without the notch, the clusters and the SRAMs, the core leaves
+32,400 um2 of rows, so the top's own logic fills about a third of them (43%
+after the scan swap and the placement's buffering). The spine and band are therefore set by the clusters and
 the SRAMs, not by the top's logic.
 
 Clusters
@@ -244,7 +244,7 @@ Open points
 -----------
 
 The figures above rest on the RTL as first synthesized, and the sizes are
-recomputed when it changes. The top's 83,600 cells, 61,900 of them in the
+recomputed when it changes. The top's 80,400 cells, 58,700 of them in the
 scheduler, are far over its ceiling of 30,000 cells. The cluster's outer bank
 channels stay nearly empty after placement, because the four banks share their
 write and address buses with logic in the middle channel, and global routing

@@ -106,6 +106,9 @@ proc set_flow_constraints {} {
     set_wire_rc -clock -layer M5
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Tracks exist only from the floorplan on, and the layer range needs them.
+    if {[llength [[ord::get_db_block] getTrackGrids]] > 0} { set_routing_layers -signal M2-$::max_routing_layer }
 }
 
 proc open_stage {stage} {

@@ -75,6 +75,9 @@ set place_buffer_gain 0
 set place_setup_margin 0
 set place_max_utilization 75
 
+# ROUTING
+set max_routing_layer M5              ;# the top connects from M6
+
 proc pin_plan {} {
     global pin_groups pin_layer pin_first_y pin_pitch pin_group_gap
     set y $pin_first_y

@@ -144,7 +144,11 @@ set place_density 0.6
 # At 84,000 cells the timing-driven placer ran for over 20 minutes in its own buffering passes,
 # so the top is placed for wire length and repaired afterwards.
 set place_timing_driven 0
-# scan_en reaches 15,000 flops; its 5 ns bound is met by plain buffering.
-set place_buffer_gain 0
+# The core units' synchronous reset leaves one register in the spine for 10,000 flops up to the
+# band. Plain buffering strings it into a chain 89 ps too slow; gain buffering builds a tree.
+set place_buffer_gain 4.0
 set place_setup_margin 0
 set place_max_utilization 75
+
+# ROUTING
+set max_routing_layer M7              ;# M8 and M9 carry power only

@@ -42,7 +42,9 @@ TOP_PIN_SIDES = [
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE",
                   "ENDCAP_POST", "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT",
                   "ENDCAP_BOTTOMRIGHT", "CORE_TIEHIGH_PHYSICAL"}
-PASS_THROUGH = ("BUF", "INV", "HB", "DLL", "DHL")   # buffers, hold buffers and lockup latches
+PASS_THROUGH = ("BUF", "INV", "CKINV", "HB", "DLL", "DHL")   # buffers, inverters, hold buffers and lockup latches
+SCAN_IN = re.compile(r"scan_in\[\d+\]")
+SCAN_OUT = re.compile(r"scan_out\[\d+\]")
 
 
 class Report:
@@ -146,6 +148,11 @@ def pin_boxes(block, bterm):
     return boxes
 
 
+def signal_ports(block):
+    """Ports other than the supply pins, which the power grid draws on its own layers."""
+    return [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+
+
 def is_physical(master):
     return master.getType() in PHYSICAL_TYPES or master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
 
@@ -202,6 +209,21 @@ def notch_box(block):
     return (die[2] - width / 3, die[3] - height / 3, die[2], die[3])
 
 
+def legal_sites(block):
+    """Each row's y with the x span and site width of every row at that height, in DBU."""
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getSite().getWidth()))
+    return rows
+
+
+def is_legalized(inst, rows):
+    box = inst.getBBox()
+    return any(x0 <= box.xMin() and box.xMax() <= x1 and (box.xMin() - x0) % step == 0
+               for x0, x1, step in rows.get(box.yMin(), []))
+
+
 def check_keepouts(block, report, level, halo):
     problems = []
     notch = notch_box(block) if level == "stibnite_cor" else None
@@ -209,18 +231,38 @@ def check_keepouts(block, report, level, halo):
     for inst in macros(block):
         x0, y0, x1, y1 = box_um(block, inst.getBBox())
         macro_boxes.append((inst.getName(), (x0 - halo[0], y0 - halo[1], x1 + halo[0], y1 + halo[1])))
+
+    # The flow keeps the halo and the notch by cutting rows, and the legalizer holds cells to the
+    # rows. Global placement leaves cells off the rows and partly over the banks, so a cell is
+    # judged only once it sits on a site, and the rows are judged in every database.
+    row_problems = []
+    for row in block.getRows():
+        box = box_um(block, row.getBBox())
+        if notch and overlaps(box, notch):
+            row_problems.append(f"row {row.getName()} enters the notch")
+        for name, keepout in macro_boxes:
+            if overlaps(box, keepout):
+                row_problems.append(f"row {row.getName()} enters the halo of {name}")
+                break
+    rows = legal_sites(block)
+    unplaced = 0
     for inst in block.getInsts():
         if inst.getPlacementStatus() == "NONE":
+            continue
+        master = inst.getMaster()
+        if not (master.isBlock() or is_physical(master) or is_legalized(inst, rows)):
+            unplaced += 1
             continue
         box = box_um(block, inst.getBBox())
         if notch and overlaps(box, notch):
             problems.append(f"{inst.getName()} lies in the notch")
-        if inst.getMaster().isBlock() or is_physical(inst.getMaster()):
+        if master.isBlock() or is_physical(master):
             continue
         for name, keepout in macro_boxes:
             if overlaps(box, keepout):
                 problems.append(f"{inst.getName()} lies within the halo of {name}")
                 break
+    problems += row_problems
     if notch:
         for bterm in block.getBTerms():
             for box in pin_boxes(block, bterm):
@@ -229,23 +271,29 @@ def check_keepouts(block, report, level, halo):
     summary = f"halo {halo[0]:g} x {halo[1]:g} um"
     if notch:
         summary += f", notch x >= {notch[0]:.1f}, y >= {notch[1]:.1f} um"
+    if unplaced:
+        summary += f", {unplaced} cells not yet legalized (rows judged)"
     report.rule("keep-outs", problems, summary)
 
 
 def check_cluster_pins(block, report):
     die = box_um(block, block.getDieArea())
     problems = []
-    for bterm in block.getBTerms():
+    ports = signal_ports(block)
+    lowest = 0.0
+    for bterm in ports:
         boxes = pin_boxes(block, bterm)
         if not boxes:
             problems.append(f"{bterm.getName()} has no pin shape")
             continue
         for box in boxes:
+            lowest = max(lowest, die[3] - box[1])
             if abs(box[2] - die[2]) > 1e-3:
                 problems.append(f"{bterm.getName()} is not on the east edge (x {box[2]:.3f})")
             elif box[1] < die[3] - CLUSTER_PIN_REACH_UM:
                 problems.append(f"{bterm.getName()} is {die[3] - box[1]:.1f} um below the north-east corner")
-    report.rule("pin sides", problems, f"east edge, within {CLUSTER_PIN_REACH_UM:g} um of the north-east corner")
+    report.rule("pin sides", problems, f"{len(ports)} ports on the east edge, the lowest {lowest:.1f} um below "
+                f"the north-east corner (at most {CLUSTER_PIN_REACH_UM:g})")
 
 
 def cluster_boxes(block):
@@ -265,7 +313,7 @@ def check_top_pins(block, report):
         return
     spine = (clusters["u_cluster_0"][2], clusters["u_cluster_1"][0])
     band_bottom = max(clusters["u_cluster_2"][3], clusters["u_cluster_3"][3])
-    for bterm in block.getBTerms():
+    for bterm in signal_ports(block):
         name = bterm.getName()
         side = next((side for pattern, side in TOP_PIN_SIDES if fnmatch.fnmatchcase(name, pattern)), None)
         if side is None:
@@ -360,7 +408,9 @@ def output_iterm(inst):
 
 
 def chain_sinks(net, seen):
-    """Scan inputs, block pins and output ports that a net reaches through buffers and lockups."""
+    """Scan inputs, cluster scan inputs and scan output ports that a net reaches through buffers,
+    inverters and lockups. The flop's QN also feeds its own logic, and that fanout is no part of
+    the chain."""
     found = []
     pending = [net]
     while pending:
@@ -369,7 +419,7 @@ def chain_sinks(net, seen):
             continue
         seen.add(net.getId())
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and SCAN_OUT.fullmatch(bterm.getName()):
                 found.append(("port", bterm))
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
@@ -377,7 +427,8 @@ def chain_sinks(net, seen):
             master = iterm.getInst().getMaster()
             pin = iterm.getMTerm().getName()
             if master.isBlock():
-                found.append(("block", iterm))
+                if SCAN_IN.fullmatch(pin):
+                    found.append(("block", iterm))
             elif is_flop(master) and pin == "SI":
                 found.append(("flop", iterm))
             elif master.getName().startswith(PASS_THROUGH) and pin in ("A", "D"):
@@ -440,6 +491,7 @@ def check_scan(block, report, level, settings):
     outputs = bus_ports(block, "scan_out")
     chained = set()
     lengths = []
+    chain_clocks = set()
     own_chains = int(settings.get("scan_chains", CLUSTER_SCAN_CHAINS if level == "cor_cluster" else -1))
     if own_chains < 0:
         problems.append("the flow settings give no scan_chains")
@@ -469,6 +521,7 @@ def check_scan(block, report, level, settings):
         if not flops:
             problems.append(f"chain {index} has no flops")
         clocks = {clock_source(flop) for flop in flops}
+        chain_clocks.update(clocks)
         if len(clocks) > 1:
             problems.append(f"chain {index} mixes clocks {', '.join(sorted(map(str, clocks)))}")
         if flops and re.search(r"sync.*stage1", flops[-1].getName()):
@@ -481,7 +534,7 @@ def check_scan(block, report, level, settings):
         problems.append(f"{len(loose)} flops are on no chain, for example {loose[0]}")
     summary = f"{len(lengths)} chains"
     if lengths:
-        summary += f" of {min(lengths)} to {max(lengths)} flops"
+        summary += f" of {min(lengths)} to {max(lengths)} flops, on {', '.join(sorted(map(str, chain_clocks)))}"
     report.rule("scan chains", problems, summary)
 
 
@@ -519,7 +572,7 @@ def check_routing(block, report, level, settings, limit):
         problems.append(f"the flow routes signals up to {flow_layer}, above {limit}")
     if block.getMaxRoutingLayer() > top:
         problems.append(f"the database allows signal routing up to level {block.getMaxRoutingLayer()}")
-    for bterm in block.getBTerms():
+    for bterm in signal_ports(block):
         for pin in bterm.getBPins():
             for shape in pin.getBoxes():
                 layer = shape.getTechLayer()

@@ -15,30 +15,54 @@ ROW_HEIGHT = 270
 SITE = 54
 BANKS = [(12636, "N"), (29356, "FN"), (69282, "N"), (86002, "FN")]
 BANK_Y = 2160
+BANK_SIZE = (16720, 42000)
+HALO = 2000
 CHAINS = 20
 CHAIN_FLOPS = 10
 LOGIC_CELLS = 5045                     # CKINVDCx20 cells that bring the core to about 54%
 
 
-def cluster_def(west_pin=None):
-    """A placed cluster that meets every rule, with one port moved to the west edge if named."""
+def row_spans(y, uncut):
+    """Site spans of one row, cut around the banks and their 2 um halo as the flow's tap cells do."""
+    left, right = CORE_MARGIN, DIE[0] - CORE_MARGIN
+    halos = [(x - HALO, x + BANK_SIZE[0] + HALO) for x, _ in BANKS]
+    if uncut or y >= BANK_Y + BANK_SIZE[1] + HALO or y + ROW_HEIGHT <= BANK_Y - HALO:
+        return [(left, right)]
+    spans = []
+    for x0, x1 in sorted(halos):
+        if x0 > left:
+            spans.append((left, x0))
+        left = max(left, x1)
+    spans.append((left, right))
+    return [(CORE_MARGIN + -(-(x0 - CORE_MARGIN) // SITE) * SITE, x1) for x0, x1 in spans]
+
+
+def cluster_def(west_pin=None, uncut_rows=False, loose_flop=None):
+    """A placed cluster that meets every rule. One port may be moved to the west edge, the rows
+    left whole under the banks with a cell in a halo, or one flop left off its chain."""
     rows = (DIE[1] - 2 * CORE_MARGIN) // ROW_HEIGHT
-    sites = (DIE[0] - 2 * CORE_MARGIN) // SITE
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN cor_cluster ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
     for row in range(rows):
         y = CORE_MARGIN + row * ROW_HEIGHT
-        lines.append(f"ROW ROW_{row} asap7sc7p5t {CORE_MARGIN} {y} {'FS' if row % 2 else 'N'} "
-                     f"DO {sites} BY 1 STEP {SITE} 0 ;")
+        for part, (x0, x1) in enumerate(row_spans(y, uncut_rows)):
+            lines.append(f"ROW ROW_{row}_{part} asap7sc7p5t {x0} {y} {'FS' if row % 2 else 'N'} "
+                         f"DO {(x1 - x0) // SITE} BY 1 STEP {SITE} 0 ;")
 
-    # Cells fill the rows above the banks and their halo, flops first.
+    # Cells fill the rows above the banks and their halo, flops first. A buffer that global
+    # placement left over bank 0 is not yet on a row.
     cells = [(f"bank_{index}", "fakeram_256x64", x, BANK_Y, orient) for index, (x, orient) in enumerate(BANKS)]
+    cells.append(("stray_buffer", "BUFx2_ASAP7_75t_R", 20003, 10007, "N"))
+    if uncut_rows:
+        cells.append(("halo_buffer", "BUFx2_ASAP7_75t_R", CORE_MARGIN + 200 * SITE, CORE_MARGIN + 160 * ROW_HEIGHT, "N"))
     free = [(CORE_MARGIN + row * ROW_HEIGHT) for row in range(168, rows)]
     x, row = CORE_MARGIN, 0
     placed = []
     for chain in range(CHAINS):
         for flop in range(CHAIN_FLOPS):
             placed.append((f"flop_{chain}_{flop}", "SDFHx1_ASAP7_75t_R", 1350))
+    placed += [("return_buffer", "BUFx2_ASAP7_75t_R", 270), ("scan_buffer", "BUFx2_ASAP7_75t_R", 270),
+               ("scan_inverter", "INVx1_ASAP7_75t_R", 162)]
     for index in range(LOGIC_CELLS):
         placed.append((f"logic_{index}", "CKINVDCx20_ASAP7_75t_R", 2052))
     for name, master, width in placed:
@@ -51,10 +75,10 @@ def cluster_def(west_pin=None):
         lines.append(f"- {name} {master} + PLACED ( {x} {y} ) {orient} ;")
     lines.append("END COMPONENTS")
 
-    ports = [("core_clk", "INPUT"), ("scan_en", "INPUT")]
+    ports = [("core_clk", "INPUT"), ("scan_en", "INPUT"), ("ret_valid", "OUTPUT")]
     ports += [(f"scan_in[{chain}]", "INPUT") for chain in range(CHAINS)]
     ports += [(f"scan_out[{chain}]", "OUTPUT") for chain in range(CHAINS)]
-    lines.append(f"PINS {len(ports)} ;")
+    lines.append(f"PINS {len(ports) + 2} ;")
     for index, (name, direction) in enumerate(ports):
         y = DIE[1] - 1000 - index * 432
         if name == west_pin:
@@ -62,27 +86,49 @@ def cluster_def(west_pin=None):
         else:
             place = f"+ LAYER M4 ( -100 -12 ) ( 0 12 ) + PLACED ( {DIE[0]} {y} ) N"
         lines.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL {place} ;")
-    lines.append("END PINS")
 
+    # Supply pins are the M5 straps across the whole block.
+    for offset, supply in enumerate(("VDD", "VSS")):
+        use = "POWER" if supply == "VDD" else "GROUND"
+        lines.append(f"- {supply} + NET {supply} + SPECIAL + DIRECTION INOUT + USE {use} "
+                     f"+ LAYER M5 ( -60 0 ) ( 60 {DIE[1] - 2 * CORE_MARGIN} ) "
+                     f"+ FIXED ( {5400 + 192 * offset} {CORE_MARGIN} ) N ;")
+    lines.append("END PINS")
+    lines += ["SPECIALNETS 2 ;", "- VDD ( PIN VDD ) + USE POWER ;", "- VSS ( PIN VSS ) + USE GROUND ;",
+              "END SPECIALNETS"]
+
+    # Scan nets also feed the flops' own logic, and placement buffers some of them.
     nets = []
     flops = [f"flop_{chain}_{flop}" for chain in range(CHAINS) for flop in range(CHAIN_FLOPS)]
     nets.append("- core_clk ( PIN core_clk ) " + " ".join(f"( {flop} CLK )" for flop in flops) + " ;")
     nets.append("- scan_en ( PIN scan_en ) " + " ".join(f"( {flop} SE )" for flop in flops) + " ;")
     for chain in range(CHAINS):
-        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( flop_{chain}_0 SI ) ;")
-        for flop in range(1, CHAIN_FLOPS):
-            nets.append(f"- chain_{chain}_{flop} ( flop_{chain}_{flop - 1} QN ) ( flop_{chain}_{flop} SI ) ;")
-        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( flop_{chain}_{CHAIN_FLOPS - 1} QN ) ;")
+        members = [flop for flop in range(CHAIN_FLOPS) if (chain, flop) != loose_flop]
+        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( flop_{chain}_{members[0]} SI ) ;")
+        for previous, flop in zip(members, members[1:]):
+            driver, sink = f"( flop_{chain}_{previous} QN )", f"( flop_{chain}_{flop} SI )"
+            if (chain, flop) == (0, 5):
+                nets.append(f"- chain_{chain}_{flop} {driver} {sink} ( return_buffer A ) ( bank_0 wd_in[0] ) ;")
+            elif (chain, flop) == (1, 3):
+                nets.append(f"- chain_{chain}_{flop} {driver} ( scan_buffer A ) ;")
+                nets.append(f"- chain_{chain}_{flop}_buffered ( scan_buffer Y ) {sink} ;")
+            elif (chain, flop) == (2, 3):
+                nets.append(f"- chain_{chain}_{flop} {driver} ( scan_inverter A ) ;")
+                nets.append(f"- chain_{chain}_{flop}_inverted ( scan_inverter Y ) {sink} ;")
+            else:
+                nets.append(f"- chain_{chain}_{flop} {driver} {sink} ;")
+        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( flop_{chain}_{members[-1]} QN ) ;")
+    nets.append("- ret_valid ( PIN ret_valid ) ( return_buffer Y ) ;")
     lines.append(f"NETS {len(nets)} ;")
     lines += nets
     lines += ["END NETS", "END DESIGN", ""]
     return "\n".join(lines)
 
 
-def run_check(tmp_path, text):
+def run_check(tmp_path, text, settings=SETTINGS):
     path = tmp_path / "cor_cluster.def"
     path.write_text(text)
-    command = ["openroad", "-python", str(ROOT / "scripts/check_floorplan.py"), "--settings", str(SETTINGS)]
+    command = ["openroad", "-python", str(ROOT / "scripts/check_floorplan.py"), "--settings", str(settings)]
     for lef in LEFS:
         command += ["--lef", str(lef)]
     command.append(str(path))
@@ -100,6 +146,32 @@ def test_pin_on_the_west_edge_fails(tmp_path):
     failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
     assert len(failed) == 1 and failed[0].startswith("FAIL pin sides"), result.stdout
     assert "scan_in[3] is not on the east edge" in result.stdout
+
+
+def failed_rules(result):
+    assert result.returncode == 1, result.stdout + result.stderr
+    return [line.split(":")[0][5:] for line in result.stdout.splitlines() if line.startswith("FAIL")]
+
+
+def test_cell_in_a_bank_halo_fails(tmp_path):
+    result = run_check(tmp_path, cluster_def(uncut_rows=True))
+    assert failed_rules(result) == ["keep-outs"], result.stdout
+    assert "halo_buffer lies within the halo of bank_0" in result.stdout
+    assert "stray_buffer" not in result.stdout
+
+
+def test_flop_off_its_chain_fails(tmp_path):
+    result = run_check(tmp_path, cluster_def(loose_flop=(7, 4)))
+    assert failed_rules(result) == ["scan chains"], result.stdout
+    assert "flop_7_4" in result.stdout
+
+
+def test_unlimited_routing_fails(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text(SETTINGS.read_text().replace("set max_routing_layer M5", ""))
+    result = run_check(tmp_path, cluster_def(), settings)
+    assert failed_rules(result) == ["routing layers"], result.stdout
+    assert "sets no max_routing_layer" in result.stdout
 
 
 def test_missing_database_fails(tmp_path):
