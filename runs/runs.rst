@@ -43,3 +43,36 @@ clock tree and routing.
      - not run
      - 100,383
      - 13,961.9
+   * - `b <2026-12-20-b-second-placement.rst>`_
+     - d09f22c
+     - stibnite_cor
+     - detailed placement
+     - -89.0
+     - -282.6
+     - not run
+     - not run
+     - not run
+     - 69,971
+     - 10,967.7
+   * - `c <2026-12-20-b-second-placement.rst>`_
+     - 012bf07
+     - cor_cluster
+     - detailed placement
+     - +33.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,683
+     - 4,343.4
+   * - `c <2026-12-20-b-second-placement.rst>`_
+     - 012bf07
+     - stibnite_cor
+     - detailed placement
+     - -76.2
+     - -545.2
+     - not run
+     - not run
+     - not run
+     - 88,462
+     - 13,510.0
