@@ -264,6 +264,13 @@ cluster, since the drops add. SRAM power is taken as 2 mW per 256x64 and
 Sizes
 -----
 
-The first synthesis fixes ``ENGINES`` (3 or 4, whichever comes nearer
-23,000 cells per cluster) and the top's planned size. The figures are in
-runs/.
+The first synthesis (run a in runs/) fixed ``ENGINES`` at 3. The cluster
+came to 32,274 cells with three engines and would be about 41,900 with four,
+so three is nearer the planned 23,000, and the planned cluster size is
+corrected to 32,300 cells. That is under the cluster's limit of 46,000.
+
+The top came to 80,439 cells at first and to 67,954 after the scheduler's
+rework (run c), against the 30,000 planned and 45,000 allowed at synthesis.
+The scheduler's 1,024 entries with five flops each and their update logic
+are 24,045 cells and its search and pick 13,800. The top's size stays open
+with these figures; nothing is padded or cut to meet it.
