@@ -138,7 +138,8 @@ records in runs/.
      - none
      - not a fault: the port budgets count from the mean clock arrival at the
        port registers, so the outputs have 528 ps after that arrival
-     - setup on ``result_*`` in the placed timing and in sign-off timing
+     - placed timing of run c: the worst result output keeps +323.8 ps
+       against the 460 ps budget; sign-off timing after the clock tree
    * - R2-6
      - two epoch bits could not see a four-epoch gap or give the first epoch
      - serious
