@@ -144,9 +144,9 @@ set place_density 0.6
 # At 84,000 cells the timing-driven placer ran for over 20 minutes in its own buffering passes,
 # so the top is placed for wire length and repaired afterwards.
 set place_timing_driven 0
-# The core units' synchronous reset leaves one register in the spine for 10,000 flops up to the
-# band. Plain buffering strings it into a chain 89 ps too slow; gain buffering builds a tree.
-set place_buffer_gain 4.0
+# scan_en reaches 15,000 flops within its 5 ns bound, and each unit registers its own reset, so
+# plain buffering serves.
+set place_buffer_gain 0
 set place_setup_margin 0
 set place_max_utilization 75
 

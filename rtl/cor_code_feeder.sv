@@ -34,6 +34,15 @@ module cor_code_feeder
   output logic [63:0]               word
 );
 
+  // LOCAL RESET
+  // The hub sends the core reset one stage early, and it is registered here next to its loads, so
+  // that no reset path crosses the die in one cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int SRAMS = 4;
   localparam int JOBS = CLUSTERS * ENGINES;      // one per engine
 
@@ -54,7 +63,7 @@ module cor_code_feeder
   logic [15:0] phase_sum;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pick_e1 <= 1'b0;
     end else begin
       pick_e1 <= pick_word_valid && pick_word[REQ_SYSTEM];
@@ -82,7 +91,7 @@ module cor_code_feeder
   logic [5:0]  start_word;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start_valid <= 1'b0;
     end else begin
       start_valid <= pick_e1;
@@ -167,7 +176,7 @@ module cor_code_feeder
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       job_valid <= '0;
     end else begin
       for (int j = 0; j < JOBS; j++) begin
@@ -212,7 +221,7 @@ module cor_code_feeder
   assign code_write_pop = code_write_valid && ring_reset_core_n && !write_pending && !write_issued;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n || !ring_reset_core_n) begin
+    if (!reset_n || !ring_reset_core_n) begin
       quarter <= '0;
       write_pending <= 1'b0;
       write_issued <= 1'b0;
@@ -245,7 +254,7 @@ module cor_code_feeder
   logic [SRAMS-1:0][127:0] memory_data;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       memory_enable <= '0;
       memory_write <= 1'b0;
     end else begin
@@ -277,7 +286,7 @@ module cor_code_feeder
   logic [63:0]            word_selected;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_stage_valid <= '0;
     end else begin
       read_stage_valid <= {read_stage_valid[0], read_go};
@@ -300,7 +309,7 @@ module cor_code_feeder
 
   // OUTPUT REGISTER
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= read_stage_valid[1];

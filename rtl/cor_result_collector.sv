@@ -23,6 +23,15 @@ module cor_result_collector
   input  logic                      result_ready
 );
 
+  // LOCAL RESET
+  // The hub sends the core reset one stage early, and it is registered here next to its loads, so
+  // that no reset path crosses the die in one cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // Slots are taken in arrival order, so slot s = LANES row + lane. A result fills its slot
   // for six cycles, and at most one result of each cluster fills at a time, so the results
   // filling at once have consecutive slot numbers and lie in different lanes. Each lane is one
@@ -56,7 +65,7 @@ module cor_result_collector
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_lane <= '0;
       write_row <= ROWS'(1);
     end else begin
@@ -116,7 +125,7 @@ module cor_result_collector
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lane_valid <= '0;
     end else begin
       lane_valid <= lane_valid_next;
@@ -173,7 +182,7 @@ module cor_result_collector
   assign load_high = read_now && (read_step == 3'd1 || read_step == 3'd2 || read_step == 3'd4);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_step <= '0;
       read_slot <= RESULT_SLOTS'(1);
       result_valid <= 1'b0;
@@ -194,7 +203,7 @@ module cor_result_collector
 
   cor_collector_half u_low (
     .core_clk (core_clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .scan_en  (scan_en),
     .load     (load_low),
     .word     (head_word),
@@ -203,7 +212,7 @@ module cor_result_collector
 
   cor_collector_half u_high (
     .core_clk (core_clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .scan_en  (scan_en),
     .load     (load_high),
     .word     (head_word),
@@ -223,7 +232,7 @@ module cor_result_collector
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       complete <= '0;
       committed <= '0;
       room <= 6'(RESULT_SLOTS);

@@ -62,7 +62,14 @@ module cor_ring_node
   // Both sides of each FIFO are cleared by either reset, so that no pointer survives a reset of the
   // other domain.
   assign fifo_write_rst_n = ring_reset_n & core_reset_ring_n;
-  assign fifo_read_rst_n = core_unit_rst_n & ring_reset_core_n;
+  // The hub sends the core units' reset one stage early; it is registered here, next to its loads.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_unit_rst_n;
+  end
+
+  assign fifo_read_rst_n = core_reset_n & ring_reset_core_n;
 
   // FLIT FIELDS
   logic [2:0]  flit_operation;

@@ -21,6 +21,15 @@ module cor_sample_buffer
   output logic [15:0] replay_word
 );
 
+  // LOCAL RESET
+  // The hub sends the core reset one stage early, and it is registered here next to its loads, so
+  // that no reset path crosses the die in one cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int SRAMS = 4;
   localparam int ROW_WORDS = 8;
   localparam int LAST_WORD = EPOCH_WORDS - 1;
@@ -33,7 +42,7 @@ module cor_sample_buffer
   logic [15:0] word_data;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= sample_valid;
@@ -48,7 +57,7 @@ module cor_sample_buffer
   assign take = word_valid && spacing == 2'd0;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       spacing <= 2'd0;
       overrun <= 1'b0;
     end else begin
@@ -71,7 +80,7 @@ module cor_sample_buffer
   assign row_complete = take && (word_index[2:0] == 3'd7 || final_word);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_index <= '0;
       final_word <= 1'b0;
       epoch_count <= '0;
@@ -121,7 +130,7 @@ module cor_sample_buffer
   assign read_now = reading && allocated != 3'(BUFFER_ROWS) && !row_complete;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sram_enable <= '0;
       capture_select <= '0;
     end else begin
@@ -172,7 +181,7 @@ module cor_sample_buffer
   assign start_half = replay_start ? replay_epoch[0] : pending_half;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reading <= 1'b0;
       start_pending <= 1'b0;
     end else if (start_reading) begin
@@ -218,7 +227,7 @@ module cor_sample_buffer
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_slot <= '0;
       head_slot <= '0;
       allocated <= '0;
@@ -249,7 +258,7 @@ module cor_sample_buffer
   assign release_row = emitting && (emit_index[2:0] == 3'd7 || emit_last);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       leading <= 1'b0;
       emitting <= 1'b0;
       replay_valid <= 1'b0;

@@ -29,6 +29,15 @@ module cor_scheduler (
   output logic [10:0]     entries_in_use
 );
 
+  // LOCAL RESET
+  // The hub sends the core reset one stage early, and it is registered here next to its loads, so
+  // that no reset path crosses the die in one cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   import cor_pkg::*;
 
   // WINDOW STEPS, counted from the cycle after the latch
@@ -48,7 +57,7 @@ module cor_scheduler (
   logic clearing;
 
   always_ff @(posedge core_clk) begin
-    clearing <= !rst_n;
+    clearing <= !reset_n;
   end
 
   // LATCH
@@ -60,7 +69,7 @@ module cor_scheduler (
   logic        list_select;                        // list of this round, the other holds the last
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       step <= '0;
       advance <= 1'b0;
       advanced <= 1'b0;
@@ -144,7 +153,7 @@ module cor_scheduler (
 
   cor_sched_post u_post (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .post_valid      (post_valid),
     .post_word       (post_word),
     .post_pop        (post_pop),
@@ -213,7 +222,7 @@ module cor_scheduler (
   logic [1:0][5:0]  keeping_line;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       job_select <= '0;
       result_valid <= 1'b0;
     end else begin
@@ -258,7 +267,7 @@ module cor_scheduler (
 
   cor_sched_pick u_pick (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .result_valid   (result_valid),
     .result_cluster (result_job[2]),
     .result_bank    (result_job[1:0]),
@@ -295,7 +304,7 @@ module cor_scheduler (
   logic [1:0][3:0][ENGINES-1:0]      list_final;     // the next pass ends the request
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       list_valid <= '0;
     end else if (pick_strobe) begin
       for (int c = 0; c < 4; c++) begin
@@ -373,7 +382,7 @@ module cor_scheduler (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rmw_state <= RMW_IDLE;
       update_active <= 1'b0;
       update_index <= '0;
@@ -439,7 +448,7 @@ module cor_scheduler (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
     end else begin
@@ -472,7 +481,7 @@ module cor_scheduler (
 
   // PICK WORDS
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_tag_valid <= '0;
       pick_word_valid <= 1'b0;
     end else begin
@@ -569,7 +578,7 @@ module cor_scheduler (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       op_line <= '0;
       op_code_write <= '1;
       op_code_value <= {4{CODE_FREE}};
@@ -592,7 +601,7 @@ module cor_scheduler (
   assign in_use_next = entries_in_use + 11'(scan_valid && (|scan_take)) - 11'(release_count);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entries_in_use <= '0;
       table_full <= 1'b0;
     end else begin

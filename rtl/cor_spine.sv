@@ -86,23 +86,24 @@ module cor_spine
   localparam logic [FRAME_BITS-1:0] CONTEXT_END = FRAME_BITS'(CONTEXT_LAST);
 
   // RESET DISTRIBUTION
-  // The clusters register rst_n once more inside, so the top units take their reset one stage
-  // after the cluster pins and both leave reset in the same cycle.
+  // The clusters register rst_n once more inside, and every top unit registers unit_rst_n once
+  // more next to its loads, so the clusters, the top units and the spine leave reset in the same
+  // cycle.
   logic reset_stage;
-  logic reset_top;
+  logic spine_rst_n;
 
   always_ff @(posedge core_clk) begin
     reset_stage <= core_reset_n;
     cluster_rst_n <= {CLUSTERS{reset_stage}};
-    reset_top <= reset_stage;
-    unit_rst_n <= reset_top;
+    unit_rst_n <= reset_stage;
+    spine_rst_n <= unit_rst_n;
   end
 
   // FRAME COUNTER
   logic [FRAME_BITS-1:0] frame;
 
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n || frame == FRAME_END) begin
+    if (!spine_rst_n || frame == FRAME_END) begin
       frame <= '0;
     end else begin
       frame <= frame + 1'b1;
@@ -111,7 +112,7 @@ module cor_spine
 
   // EPOCH LATCH
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n) begin
+    if (!spine_rst_n) begin
       latch <= 1'b0;
       latch_valid <= 1'b0;
       latch_epoch <= '0;
@@ -136,7 +137,7 @@ module cor_spine
   logic [SAMPLE_STAGES-1:0][15:0] sample_data_stage;
 
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n) begin
+    if (!spine_rst_n) begin
       epoch_due <= 1'b0;
       sample_valid_stage <= '0;
       sample_first_stage <= '0;
@@ -167,7 +168,7 @@ module cor_spine
   logic [CLUSTERS-1:0][ENGINES-1:0][7:0] held_slot;
 
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n || latch) begin
+    if (!spine_rst_n || latch) begin
       held_valid <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
@@ -195,7 +196,7 @@ module cor_spine
   logic [ENGINES-1:0] issue_turn;                // engine whose issues enter the merge stage
 
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n) begin
+    if (!spine_rst_n) begin
       issue_turn <= '0;
     end else begin
       issue_turn <= {issue_turn[ENGINES-2:0], frame == BEFORE_ISSUE};
@@ -217,7 +218,7 @@ module cor_spine
   assign context_index = 2'(context_step - 3'(CONTEXT_WAIT));
 
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n) begin
+    if (!spine_rst_n) begin
       context_window <= 1'b0;
       context_step <= 3'd0;
       context_grant <= 1'b0;
@@ -293,7 +294,7 @@ module cor_spine
   logic [HUB_STAGES-1:0][CLUSTERS-1:0][11:0] issue_data_stage;
 
   always_ff @(posedge core_clk) begin
-    if (!unit_rst_n) begin
+    if (!spine_rst_n) begin
       code_valid_stage <= '0;
       issue_valid_stage <= '0;
     end else begin
@@ -318,7 +319,7 @@ module cor_spine
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_return
     cor_spine_return u_return (
       .core_clk       (core_clk),
-      .rst_n          (unit_rst_n),
+      .rst_n          (spine_rst_n),
       .ret_valid      (ret_valid[c]),
       .ret_data       (ret_data[c]),
       .beat_valid     (beat_valid[c]),
