@@ -68,3 +68,57 @@ smaller scheduler and the die size are to be settled together.
 
 Not run: clock trees, global routing, hold, sign-off beyond the early
 checks.
+
+Run d: each unit registers its reset
+------------------------------------
+
+Commit b97347d. The hub sends the core units' reset one stage early, and
+each top unit registers it next to its loads, which keeps the reset edges at
+the pins where they were (all six testbench runs pass with their edge-exact
+checks). The top is placed with plain buffering again. The reset and the
+feeder hold both close, and the worst paths are the scheduler's search
+within 3.4 ps, inside the milestone's 50 ps::
+
+    level stibnite_cor, stage detail_place
+    cells 69367 (flops 0, scan flops 14930, clock gates 86, buffers 7625), taps 7171, macros 13
+    core 99936.0 um2, cells and macros 78636.4 um2, utilization 78.7%
+    setup wns -3.4 ps, tns -29.3 ps
+       -3.4 20      u_scheduler/job_select[3]$_SDFF_PN0_/QN                      u_scheduler/g_search[0].u_search/stage_class[53]$_DFF_P_/D
+       -1.9 6       u_scheduler/pick_word[9]$_DFF_P_/QN                          scan_out[9]
+
+.. image:: images/stibnite_cor_placed_d.png
+   :width: 45%
+
+The floorplan and scan check passes on the placed top. The feeder hold was
+not changed: it met timing in runs b and d with plain buffering, but it is
+still a control that crosses from the hub to the band in one cycle, and the
+clock tree may expose it again.
+
+.. list-table:: Before and after, top level
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Buffers
+     - WNS (ps)
+     - Worst path
+   * - a
+     - 100,383
+     - 29,921
+     - -5.4
+     - allocation pointer to the search
+   * - b
+     - 69,971
+     - 7,597
+     - -89.0
+     - reset from the spine to the band
+   * - c
+     - 88,462
+     - 26,088
+     - -76.2
+     - feeder hold from the spine to the band
+   * - d
+     - 69,367
+     - 7,625
+     - -3.4
+     - scheduler search

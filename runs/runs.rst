@@ -76,3 +76,14 @@ clock tree and routing.
      - not run
      - 88,462
      - 13,510.0
+   * - `d <2026-12-20-b-second-placement.rst>`_
+     - b97347d
+     - stibnite_cor
+     - detailed placement
+     - -3.4
+     - -29.3
+     - not run
+     - not run
+     - not run
+     - 69,367
+     - 10,919.5

@@ -19,14 +19,14 @@ below and in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures from run c (commit 012bf07) unless a run is named; placed timing is
+Figures from runs c (cluster, commit 012bf07) and d (top, commit b97347d) unless a run is named; placed timing is
 at the SS corner with 5% derates and the limits' uncertainty, with estimated
 wires and ideal clocks, so it is an estimate until the clock tree and
 routing exist. "Not measured" means the stage that measures it has not run.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz, SS | 0 ps (milestone: about -50 ps placed) | +33.7 ps placed | -76.2 ps placed (run a: -5.4 ps) | open at the top |
+| Setup at 982.08 MHz, SS | 0 ps (milestone: about -50 ps placed) | +33.7 ps placed | -3.4 ps placed | milestone met, sign-off open |
 | Hold, SS and FF | 0 ps | not measured | not measured | open |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit d09f22c) | met |
 | Testbench runs | all pass | | 6 of 6 pass (commit d09f22c) | met |
@@ -35,7 +35,7 @@ routing exist. "Not measured" means the stage that measures it has not run.
 | Cells at synthesis | 1.5 x planned | 32,274 (planned 46,000) | 67,954, 62,381 without buffers (limit 45,000) | open at the top |
 | Cluster utilization at RTL freeze | 53% | 54.5% placed | | RTL not frozen |
 | Scan chains | at most 300 flops | 20 of 221 to 222 | 56 of 245 to 268 | met |
-| SLVT share | at most 28% of cells | 0% | 1.5% | met so far |
+| SLVT share | at most 28% of cells | 0% | 1.1% | met so far |
 | Insertion delay | at most 600 ps | not measured | not measured | open |
 | Core skew, SRAM clock pins included | at most 100 ps | not measured | not measured | open |
 | Hold buffers | under 8% (cluster), 10% (top) of cell area | not measured | not measured | open |
@@ -43,10 +43,8 @@ routing exist. "Not measured" means the stage that measures it has not run.
 | Port budgets | as in the limits and doc/integration.rst | SDC checked by `signoff --early` | SDC checked by `signoff --early` | timing open |
 | DRC, LVS, antennas | clean | not run | not run | open |
 
-The top's size and its placed timing are the main open items: the
-scheduler's per-entry state and search take 37,900 of the top's cells, and
-two controls cross from the hub to the SRAM band in one cycle (run c's
-record in runs/).
+The top's size is the main open item: the scheduler's per-entry state and
+search take 37,900 of the top's cells (records of runs a to d in runs/).
 
 ## Layout of the repository
 
