@@ -32,7 +32,7 @@ routing exist. "Not measured" means the stage that measures it has not run.
 | Testbench runs | all pass | | 6 of 6 pass (commit d09f22c) | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | | 70% of 30 (commit d09f22c) | open |
 | Coverage | 90% lines and branches | not run | not run | from RTL freeze |
-| Cells at synthesis | 1.5 x planned | 32,274 (planned 46,000) | 67,954, 62,381 without buffers (limit 45,000) | open at the top |
+| Cells at synthesis | 1.5 x planned | 32,274 (planned 46,000) | 67,359, 61,749 without buffers (limit 45,000) | open at the top |
 | Cluster utilization at RTL freeze | 53% | 54.5% placed | | RTL not frozen |
 | Scan chains | at most 300 flops | 20 of 221 to 222 | 56 of 245 to 268 | met |
 | SLVT share | at most 28% of cells | 0% | 1.1% | met so far |
