@@ -629,7 +629,9 @@ inside the first synchronizer stage's setup window):
 
 Until these edges the logic behind a port runs on, so a transfer that it
 makes is genuine. The first access at the edge given is served like any
-other.
+other. In scan test (``test_mode`` high) the pins bypass the
+synchronizers, so each reset acts at least one edge earlier than the table
+gives.
 
 Cluster ports
 -------------

@@ -28,10 +28,18 @@ port and the baseband processor on the result stream.
   the bench counts edges from each change. After the edges that the reset
   table gives, ``result_valid`` and ``ring_out_valid`` must be low, and a
   flit or sample word must be taken exactly from the first edge that the
-  table names. Every run releases the core reset with a decoy sample word
-  one edge before that edge, so a word taken one edge early or late moves
-  every sample of the epoch and shows in the energies. Nothing is judged
-  before the power-up resets have acted.
+  table names. Every functional run releases the core reset with a decoy
+  sample word one edge before that edge, so a word taken one edge early or
+  late moves every sample of the epoch and shows in the energies. Nothing is
+  judged before the power-up resets have acted.
+- In scan test mode (``test_mode`` 1, ``scan_en`` 0) the reset synchronizers
+  are bypassed, and the specification gives no edge counts. The bench then
+  requires every reset to act at least one edge before the edge of the
+  reset table: ``result_valid`` low from the fifth core edge,
+  ``ring_out_valid`` low from the second ring edge, ``POST`` refused from
+  the second ring edge after ``core_rst_n`` falls, and the sample word at
+  the fifth core edge and the flit at the second ring edge after a release
+  taken. The edge before each of these may go either way.
 - Sample words come from the case's ``.samples`` file at one word every
   third cycle, except where a run stops them, holds back the last word of
   an epoch or sends a word too early on purpose. The bench counts epochs
@@ -65,10 +73,12 @@ Runs
      - What it does and checks
      - Review findings, model check
    * - ``workload``
-     - Six passes' worth of dwell-1 GPS and E1 requests posted before the
+     - Five passes' worth of dwell-1 GPS and E1 requests posted before the
        first epoch completes. Every pass must return 12 results, and the run
        prints ``FIGURE requests_per_ms`` from whole passes, which must be at
-       least 2,865.
+       least 2,865. In the second pass every cluster runs one E1 request on
+       all three engines, so that its engines ask for the same code word in
+       the same cycle and each must still get its own.
      - DR-9, DR-15
    * - ``gps``
      - Every GPS case request, dwell 1 or 2, against the model. The stream is
@@ -79,7 +89,7 @@ Runs
        to the engine 0 pick of cluster 1 (ID 25): the third pass must return
        that result alone, and the held results must come out whole, in pass
        order. Then the stream is stalled at random. Samples stop right after
-       epoch 0 for five passes, so the second pass of each dwell-2 request
+       epoch 0 for four passes, so the second pass of each dwell-2 request
        comes late and must still end normally, and every first pass replays
        epoch 0 with its half-filled last row.
      - DR-4 (late epoch), DR-9, DR-11, model check counterexample 1
@@ -108,13 +118,24 @@ Runs
        it, and every result's epochs and energies must agree.
      - DR-1, DR-4
    * - ``hold``
-     - The result stream is held from the start until two latches after
-       epoch 4 completes. Dwell-1 requests use up the result room, every
-       sixteenth post lands in bank 0 of cluster 0 as a dwell-2 request, and
-       clusters 1 to 3 run dwell-4 E1 requests. Requests of the crowded bank
-       must get first passes in age order and at most three per epoch.
-       Dwell-4 requests must keep their passes going and end missed after
-       three passes.
+     - Runs in scan test mode. The result stream is held from the start
+       until epoch 3 completes. The first 208 posts are dwell-1 requests
+       that use up the result room and move the allocation pointer, so the
+       requests under test take IDs 208 to 351, beyond those that the other
+       runs reach. From ID 288 every sixteenth post lands in bank 0 of
+       cluster 0 as a dwell-2 request. The three oldest posts of clusters 1
+       to 3 are dwell-2 requests too, one for each engine, which miss their
+       final epoch. The oldest post of each other bank of cluster 0 and the
+       posts of clusters 1 to 3 in IDs 336 to 351 are dwell-3 E1 requests.
+       Requests of the crowded bank must get first passes in age order and
+       at most three per epoch, and at least one must end missed, as must
+       one of the other dwell-2 requests. Dwell-3 requests must keep their
+       passes going while the stream is held, and their final passes, made
+       from the oldest first search once the stream opens, must end
+       normally (a missed one must have had two passes). Then a ring reset
+       and a core reset in scan test mode, with results streaming, each
+       checked at the edges given above, and a ``POST`` taken after each
+       release.
      - DR-4, DR-9, bank collisions
    * - ``ring``
      - Register reads and writes, refused writes (read-only and unused
@@ -125,7 +146,8 @@ Runs
        (``ring_out_valid`` low from the third edge, results go on), and a
        ``POST`` at the second and at the third ring edge after the release
        (the first dropped, the second taken). Then a core reset alone with a
-       result beat held on the stream: the beat stays offered up to the
+       result beat held on the stream, once a post taken after the ring
+       reset has returned its result: the beat stays offered up to the
        fourth core edge and ``result_valid`` is low from the fifth, a
        ``POST`` at the second ring edge is taken and at the third refused,
        ``CODE_DATA`` at the fourth refused, ``STATUS`` bit 0 set, and after
@@ -147,7 +169,10 @@ cycles, before its first pass, so each run holds several epochs and the
 checks are grouped to keep the number of epochs down. The epoch latch sweep
 needs one epoch for each step. Waits are timed delays rather than loops on
 the clock, and the result room case shares the ``gps`` run, whose stream
-would otherwise run free from the start.
+would otherwise run free from the start. The scan test mode checks share the
+``hold`` run, where the held stream already keeps the filler requests out
+of the passes, so that high IDs cost no extra epoch. All six runs take
+about 381,000 core cycles together.
 
 ``make bench`` builds with unknowns set to random values and the kit's
 SRAM behaviour (a cycle without ``ce_in`` leaves the read data unknown), so

@@ -228,34 +228,56 @@ module stibnite_cor_tb;
     return core_rst_n && (at - core_high_since >= 15.0 * ring_period);
   endfunction
 
+  // In scan test mode the reset synchronizers are bypassed, so every reset must act at least one
+  // edge before the edge that the reset table gives. The bench checks that edge minus one.
+  function automatic int core_edges();
+    return test_mode ? 5 : 6;
+  endfunction
+
+  function automatic int ring_edges();
+    return test_mode ? 2 : 3;
+  endfunction
+
   // Core logic takes a sample word at this core edge
   function automatic bit core_takes(longint edge_number);
-    return core_rise_edge > core_fall_edge && edge_number >= core_rise_edge + 6;
+    return core_rise_edge > core_fall_edge && edge_number >= core_rise_edge + core_edges();
   endfunction
 
   // result_valid must be low after this core edge
   function automatic bit core_output_off(longint edge_number);
-    if (edge_number < core_fall_edge + 6) return 1'b0;
-    return core_rise_edge < core_fall_edge || edge_number < core_rise_edge + 6;
+    if (edge_number < core_fall_edge + core_edges()) return 1'b0;
+    return core_rise_edge < core_fall_edge || edge_number < core_rise_edge + core_edges();
+  endfunction
+
+  // In scan test mode an offered beat may go at any edge of a core reset.
+  function automatic bit scan_reset_open();
+    return test_mode && core_fall_edge > core_rise_edge;
   endfunction
 
   // The ring node handles the flit sampled at this ring edge
   function automatic bit node_handles(longint edge_number);
-    if (edge_number < ring_fall_edge + 3) return 1'b1;
-    return ring_rise_edge > ring_fall_edge && edge_number >= ring_rise_edge + 3;
+    if (edge_number < ring_fall_edge + ring_edges()) return 1'b1;
+    return ring_rise_edge > ring_fall_edge && edge_number >= ring_rise_edge + ring_edges();
+  endfunction
+
+  // In scan test mode the edge before the checked one may go either way.
+  function automatic bit node_open(longint edge_number);
+    if (!test_mode) return 1'b0;
+    if (edge_number == ring_fall_edge + 1) return 1'b1;
+    return ring_rise_edge > ring_fall_edge && edge_number == ring_rise_edge + 1;
   endfunction
 
   // POST and CODE_DATA sampled at this ring edge must be refused
   function automatic bit core_seen_in_reset(longint edge_number);
-    if (edge_number < core_fall_ring + 3) return 1'b0;
-    return core_rise_ring < core_fall_ring || edge_number <= core_rise_ring + 2;
+    if (edge_number < core_fall_ring + ring_edges()) return 1'b0;
+    return core_rise_ring < core_fall_ring || edge_number < core_rise_ring + (test_mode ? 1 : 3);
   endfunction
 
   // The ring side surely sees the core running at this ring edge. It sees a release at a delay
   // that the specification leaves open, so this waits for 15 ring edges.
   function automatic bit core_seen_running(longint edge_number);
     if (core_rise_ring > core_fall_ring) return edge_number >= core_rise_ring + 15;
-    return edge_number <= core_fall_ring + 2 && edge_number >= core_previous_rise_ring + 15;
+    return edge_number < core_fall_ring + (test_mode ? 1 : 3) && edge_number >= core_previous_rise_ring + 15;
   endfunction
 
   // SCOREBOARD
@@ -482,7 +504,7 @@ module stibnite_cor_tb;
         take_result(beats[0], beats[1], beats[2]);
         beat_count = 0;
       end
-    end else if (shown_valid && !shown_ready && !core_output_off(core_cycle)) begin
+    end else if (shown_valid && !shown_ready && !core_output_off(core_cycle) && !scan_reset_open()) begin
       if (!result_valid) fail("result_valid fell before its beat was taken");
       else if (result_data != shown_data)
         fail($sformatf("result_data changed from %016h to %016h while waiting for ready", shown_data, result_data));
@@ -512,7 +534,7 @@ module stibnite_cor_tb;
   function automatic void drive_samples();
     longint next = core_cycle + 1;
     sample_valid = 1'b0;
-    if (sample_edge_probe && next == core_rise_edge + 5) begin
+    if (sample_edge_probe && !test_mode && next == core_rise_edge + 5) begin
       sample_valid = 1'b1;
       sample_data = ~sample_word(0);
       return;
@@ -756,7 +778,7 @@ module stibnite_cor_tb;
       seq = flight_seq.pop_front();
       at = flight_capture.pop_front();
       edge_number = flight_edge.pop_front();
-      if (edge_number >= 3) begin
+      if (edge_number >= 3 && !node_open(edge_number)) begin
         if (ring_out_valid && !(sent_valid && node_handles(edge_number)))
           fail($sformatf("ring_out_valid high after ring edge %0d (flit sent %0d, ring_rst_n fell at %0d, rose at %0d)",
                          edge_number, sent_valid, ring_fall_edge, ring_rise_edge));
@@ -1047,7 +1069,12 @@ module stibnite_cor_tb;
     start_bench("workload");
     burst_checks = 1'b1;
     load_code(5);
-    for (int i = 0; i < 6 * 12; i++) words.push_back(with_dwell(request_word(i), 1));
+    // The second pass gives each cluster one E1 request on all three engines, so that they ask for
+    // the same code word in the same cycle.
+    for (int i = 0; i < 5 * 12; i++) begin
+      if (i >= 12 && i < 24) words.push_back(with_dwell(request_word(27 + 4 * (i % 4)), 1));
+      else words.push_back(with_dwell(request_word(i), 1));
+    end
     post_batch(words);
     if (epochs_done != 0) fail("the workload was not posted before the first epoch completed");
     wait_required();
@@ -1091,7 +1118,7 @@ module stibnite_cor_tb;
     ready_hold = 1'b1;
 
     // Samples stop right after epoch 0, an even epoch whose last row is half full, and come back
-    // five passes later, so that every request gets its first pass on epoch 0.
+    // four passes later, so that every request gets its first pass on epoch 0.
     sample_stop_at = EPOCH_WORDS;
     for (int i = 0; i < file_requests; i++) begin
       if (i < 24) dwell = 1;
@@ -1103,7 +1130,7 @@ module stibnite_cor_tb;
     fork
       begin
         wait_epochs(1);
-        wait_cycles(5 * FRAME_CYCLES);
+        wait_cycles(4 * FRAME_CYCLES);
         if (epochs_done != 1) fail("samples did not stop after epoch 0");
         sample_stop_at = 64'h7fff_ffff_ffff;
       end
@@ -1203,6 +1230,7 @@ module stibnite_cor_tb;
     post_indices(order, 16, 16, 1);
     wait_epochs(2);
     post_indices(edges[1], 0, edges[1].size(), 1);
+    post_indices(order, 52, order.size() - 52, 1);
     wait_epochs(3);
     post_indices(edges[2], 0, edges[2].size(), 1);
 
@@ -1213,7 +1241,6 @@ module stibnite_cor_tb;
     wait_epochs(4);
     post_tag_next = 3;
     post_indices(edges[3], 0, edges[3].size(), 1);
-    post_indices(order, 52, order.size() - 52, 1);
     wait_required();
 
     for (int r = 0; r < result_count; r++) begin
@@ -1375,49 +1402,60 @@ module stibnite_cor_tb;
     if (fill_acks_after_full < 30) fail($sformatf("only %0d posts taken after the table filled", fill_acks_after_full));
   endtask
 
-  // RESULTS HELD LONGER THAN AN EPOCH, AND ONE BANK CROWDED
+  // RESULTS HELD LONGER THAN AN EPOCH, ONE BANK CROWDED, IN SCAN TEST MODE
+  // The first HOLD_FILL posts are dwell-1 requests that only move the allocation pointer and use up
+  // the result room, so the requests under test take IDs beyond those that the other runs reach.
+  localparam int HOLD_FILL = 208;
+  localparam int HOLD_SPAN = 144;
+
   task automatic test_hold();
     logic [31:0] words [$];
+    bit required [$];
+    int tags [$];
     int targets [$];
     int per_epoch [int];
     int previous = -1;
     int long_missed = 0;
     int long_normal = 0;
-    int other = 0;
-    int long_count = 0;
+    int home_long = 0;
+    int early_missed = 0;
     int missed_targets = 0;
-    watchdog(110000);
+    test_mode = 1'b1;                             // static from time 0, as in scan test
+    watchdog(100000);
     start_bench("e1");
     ready_hold = 1'b1;
     load_code(5);
     load_code(19);
     load_code(30);
 
-    // Sequential allocation puts every sixteenth post in bank 0 of cluster 0: those are dwell-2
-    // targets. The other cluster-0 posts and the oldest posts of clusters 1 to 3 are dwell-1 and
-    // use up the result room, so the targets then compete alone for one bank. The younger posts of
-    // clusters 1 to 3 are dwell-4 and keep their passes going while results are held.
-    for (int id = 0; id < 96; id++) begin
-      logic [31:0] word = request_word(id % 48);
-      if (id % 16 == 0) begin
-        post_tag_next = 1;
-        words.push_back(with_dwell(word, 2));
-      end else if (id % 4 != 0 && other >= 36 && long_count < 24) begin
-        long_count++;
-        words.push_back(with_dwell(word, 4));
-      end else begin
-        if (id % 4 != 0) other++;
-        words.push_back(with_dwell(word, 1));
-      end
+    // From the sixth line on, every sixteenth post lands in bank 0 of cluster 0 as a dwell-2
+    // target, so the targets compete for one bank. The three oldest posts of clusters 1 to 3 are
+    // dwell-2 as well, one for each engine, and miss their final epoch. The oldest post of each
+    // other bank of cluster 0 and the posts of clusters 1 to 3 in the last line are dwell-3 and keep
+    // their passes going while results are held. The rest are dwell-1, which cannot be picked
+    // once the room is gone.
+    for (int id = 0; id < HOLD_FILL + HOLD_SPAN; id++) begin
+      bit target = id >= HOLD_FILL + 80 && id % 16 == 0;
+      bit early = id >= HOLD_FILL && id < HOLD_FILL + 12 && id % 4 != 0;
+      bit home = id >= HOLD_FILL && id % 4 == 0 && id % 16 != 0 && home_long < 3;
+      bit late = id >= HOLD_FILL + HOLD_SPAN - 16 && id % 4 != 0;
+      int dwell = (target || early) ? 2 : ((home || late) ? 3 : 1);
+      if (home) home_long++;
+      words.push_back(with_dwell(request_word(id % 48), dwell));
+      required.push_back(dwell > 1);
+      tags.push_back(target ? 1 : (early ? 5 : (dwell == 3 ? 2 : 3)));
     end
-    for (int id = 0; id < 96; id++) begin
-      post_tag_next = (id % 16 == 0) ? 1 : ((dwell_of(words[id]) == 4) ? 2 : 3);
-      if (id % 16 == 0) targets.push_back(post_count);
+    foreach (words[id]) begin
+      post_tag_next = tags[id];
+      post_required_next = required[id];
+      if (tags[id] == 1) targets.push_back(post_count);
       post_until_taken(words[id]);
     end
+    post_required_next = 1'b1;
 
-    wait_epochs(5);
-    wait_cycles(4500);
+    // The stream opens as epoch 3 completes, so the dwell-3 requests find room for their final
+    // passes on epoch 3 and leave through the oldest-first search.
+    wait_epochs(4);
     ready_hold = 1'b0;
     ready_percent = 50;
     wait_required();
@@ -1425,7 +1463,9 @@ module stibnite_cor_tb;
     foreach (targets[t]) begin
       int r = post_result[targets[t]];
       if (r < 0) continue;
-      if (result_id[r] % 16 != 0) fail($sformatf("target post %0d got ID %0d, not in bank 0 of cluster 0", targets[t], result_id[r]));
+      if (result_id[r] != HOLD_FILL + 80 + 16 * t)
+        fail($sformatf("target post %0d got ID %0d, not %0d in bank 0 of cluster 0", targets[t], result_id[r],
+                       HOLD_FILL + 80 + 16 * t));
       if (result_first[r] < previous)
         fail($sformatf("target ID %0d had its first pass before an older one of its bank", result_id[r]));
       previous = result_first[r];
@@ -1436,17 +1476,75 @@ module stibnite_cor_tb;
     foreach (per_epoch[e])
       if (per_epoch[e] > 3) fail($sformatf("%0d requests of one bank had their first pass on epoch %0d", per_epoch[e], e));
     for (int r = 0; r < result_count; r++) begin
+      if (post_tag[result_post[r]] == 5 && result_missed[r]) early_missed++;
       if (post_tag[result_post[r]] != 2) continue;
       if (result_missed[r]) begin
         long_missed++;
-        if (result_passes[r] != 3)
-          fail($sformatf("dwell-4 ID %0d missed after %0d passes: its passes with dwell left were held", result_id[r], result_passes[r]));
+        if (result_passes[r] != 2)
+          fail($sformatf("dwell-3 ID %0d missed after %0d passes: its passes with dwell left were held", result_id[r], result_passes[r]));
       end else begin
         long_normal++;
       end
     end
-    $display("dwell-4 results: %0d normal, %0d missed", long_normal, long_missed);
-    if (long_missed == 0) fail("no dwell-4 request missed its final epoch while results were held");
+    $display("dwell-3 results: %0d normal, %0d missed", long_normal, long_missed);
+    if (long_normal == 0) fail("no dwell-3 request ended normally after the release");
+    if (early_missed == 0) fail("no dwell-2 request of clusters 1 to 3 missed an epoch while results were held");
+    scan_mode_resets();
+  endtask
+
+  // RESETS IN SCAN TEST MODE
+  // The filler requests still stream results. Each reset must act at least one edge before the
+  // edge of the reset table, and the port behind it must serve an access in that edge.
+  task automatic scan_mode_resets();
+    logic [2:0] op;
+    logic [31:0] value;
+    int seqs [$];
+    longint beats_before;
+    post_required_next = 1'b0;
+    post_tag_next = 4;
+
+    // ring reset while results stream, a flit on every edge across the assertion
+    wait (result_valid);
+    for (int i = 0; i < 10; i++) void'(ring_send(flit(OP_READ, NODE, REG_STATUS, 32'd0)));
+    repeat (4) @(posedge ring_clk);
+    beats_before = beats_taken;
+    ring_reset_assert();
+    repeat (25) @(posedge ring_clk);
+    if (beats_taken == beats_before) fail("no result beat was taken while the ring node was in reset");
+    ring_queue.delete();
+    ring_queue_seq.delete();
+    ring_reset_release();
+    @(posedge ring_clk);
+    seqs.push_back(post_send(with_dwell(request_word(1), 1)));
+    ring_wait(seqs[0], op, value);
+    if (op != OP_WRITE_ACK)
+      fail($sformatf("POST sampled at the second ring edge after the release in scan test mode answered %0d", op));
+    read_register(REG_ID, value);
+
+    // core reset with a beat held on the stream
+    repeat (20) @(posedge ring_clk);
+    ready_hold = 1'b1;
+    @(negedge core_clk);
+    wait (result_valid);
+    wait_ring_idle();
+    core_reset_assert();
+    @(posedge ring_clk);
+    seqs.delete();
+    seqs.push_back(post_send(with_dwell(request_word(2), 1)));
+    seqs.push_back(post_send(with_dwell(request_word(3), 1)));
+    ring_wait(seqs[0], op, value);
+    if (op != OP_WRITE_NACK)
+      fail($sformatf("POST at the second ring edge after core_rst_n fell in scan test mode answered %0d", op));
+    ring_wait(seqs[1], op, value);
+    ready_hold = 1'b0;
+    repeat (10) @(posedge ring_clk);
+    read_register(REG_STATUS, value);
+    core_reset_release(1'b0);
+    repeat (20) @(posedge ring_clk);
+    post_wait(with_dwell(request_word(4), 1), op);
+    if (op != OP_WRITE_ACK) fail("POST refused after the core reset in scan test mode");
+    read_register(REG_STATUS, value);
+    if (value[0]) fail($sformatf("STATUS %08h after the core reset in scan test mode", value));
   endtask
 
   // REGISTERS, REFUSALS AND EACH RESET ALONE
@@ -1562,16 +1660,12 @@ module stibnite_cor_tb;
     read_register(REG_CODE_ADDR, value);
     read_register(REG_EPOCH, value);
     read_register(REG_STATUS, value);
-    wait_required();
 
     // CORE RESET ALONE, WHILE RESULTS STREAM
     // The stream is held with a beat offered, which must stay until the sixth core edge after the
     // assertion and be gone after it. POST is served at the second ring edge and refused from the third.
-    post_tag_next = 4;
-    words.delete();
-    for (int i = 0; i < 12; i++) words.push_back(with_dwell(request_word(56 + i), 1));
-    post_batch(words);
-    wait_burst_start();
+    // The reset comes once a post taken after the ring reset has returned its result.
+    while (results_with_tag(3) == 0) wait_cycles(64);
     ready_hold = 1'b1;
     @(negedge core_clk);
     wait (result_valid);
