@@ -29,8 +29,8 @@ routing exist. "Not measured" means the stage that measures it has not run.
 | Setup at 982.08 MHz, SS | 0 ps (milestone: about -50 ps placed) | +33.7 ps placed | -3.4 ps placed | milestone met, sign-off open |
 | Hold, SS and FF | 0 ps | not measured | not measured | open |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit d09f22c) | met |
-| Testbench runs | all pass | | 6 of 6 pass (commit d09f22c) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | | 70% of 30 (commit d09f22c) | open |
+| Testbench runs | all pass, under 40 s together | | 6 of 6 pass in 38.5 s (commit d438119) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | | 83% of 30 (25), 95% of 20 in control (commit d438119's bench) | open, survivors listed in `signoff/pending` |
 | Coverage | 90% lines and branches | not run | not run | from RTL freeze |
 | Cells at synthesis | 1.5 x planned | 32,274 (planned 46,000) | 67,359, 61,749 without buffers (limit 45,000) | open at the top |
 | Cluster utilization at RTL freeze | 53% | 54.5% placed | | RTL not frozen |
@@ -45,6 +45,16 @@ routing exist. "Not measured" means the stage that measures it has not run.
 
 The top's size is the main open item: the scheduler's per-entry state and
 search take 37,900 of the top's cells (records of runs a to d in runs/).
+
+## Open items
+
+- The top's size, and the mutant survivors, stand in `signoff/pending` with
+  their figures.
+- Clock trees, routing, GDS, the cluster's abstract from the routed block,
+  hold, IR drop, DRC and LVS, flat timing across both levels and the
+  project's own checks of the targets that `signoff` does not measure come
+  next; `make signoff` is not written yet, so no whole sign-off has run.
+- Coverage runs from RTL freeze on; the RTL is not frozen.
 
 ## Layout of the repository
 
