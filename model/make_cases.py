@@ -205,6 +205,12 @@ def make_set(name, directory):
     uses_e1 = any(model.Request.decode(w).system == model.E1 for w in words)
     codes = test_codes()
     rows = model.code_memory_rows(codes if uses_e1 else [None] * 32)
+    if uses_e1:
+        # Word 63 holds only 60 chips. Its last four bits get nonzero noise so that a read past
+        # chip 4,091 shows in the energies.
+        spare = np.random.default_rng(CODE_SEED + 1)
+        for number in range(32):
+            rows[32 * number + 31] |= int(spare.integers(1, 16)) << 124
     samples = synthesize(satellites, count, seed, codes)
     epochs = model.Epochs(samples, rows)
 
