@@ -78,7 +78,9 @@ Runs
        prints ``FIGURE requests_per_ms`` from whole passes, which must be at
        least 2,865. In the second pass every cluster runs one E1 request on
        all three engines, so that its engines ask for the same code word in
-       the same cycle and each must still get its own.
+       the same cycle and each must still get its own. The GPS requests use
+       every PRN from 1 to 32, and each PRN must have a result compared with
+       the model.
      - DR-9, DR-15
    * - ``gps``
      - Every GPS case request, dwell 1 or 2, against the model. The stream is

@@ -153,16 +153,24 @@ def workload_set():
         Satellite(model.GPS, 17, 333.0, -90, 0.2, 1.7),
         Satellite(model.E1, 5, 9001.0, 60, 0.2, 1.0),
     ]
+    # GPS requests take the PRNs in turn, so that the first 36 of them use every C/A code. Those of
+    # the two satellites search around their phase and Doppler.
     rng = np.random.default_rng(404)
     words = []
+    gps_count = 0
     for index in range(200):
         if index % 4 == 3:
             phase = 9001 + int(rng.integers(-40, 41)) if index % 8 == 3 else int(rng.integers(0, model.E1_PHASES))
             words.append(word(model.E1, 5, 60 + int(rng.integers(-2, 3)), phase))
-        elif index % 2:
+            continue
+        prn = 1 + gps_count % 32
+        gps_count += 1
+        if prn == 17:
             words.append(word(model.GPS, 17, -90 + int(rng.integers(-2, 3)), 333 + int(rng.integers(-20, 21))))
-        else:
+        elif prn == 3:
             words.append(word(model.GPS, 3, 37 + int(rng.integers(-2, 3)), 700 + int(rng.integers(-20, 21))))
+        else:
+            words.append(word(model.GPS, prn, int(rng.integers(-256, 256)), int(rng.integers(0, model.GPS_PHASES))))
     return satellites, words, 3
 
 

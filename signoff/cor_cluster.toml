@@ -9,6 +9,10 @@ gds = "build/cor_cluster/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top's testbench, which the cluster shares, builds the top's SRAM wrapper too.
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cor_cluster.sdc"]

@@ -1065,19 +1065,27 @@ module stibnite_cor_tb;
     int best_last = 0;
     realtime span;
     real rate;
+    bit prn_checked [32];
     watchdog(80000);
     start_bench("workload");
     burst_checks = 1'b1;
     load_code(5);
     // The second pass gives each cluster one E1 request on all three engines, so that they ask for
-    // the same code word in the same cycle.
+    // the same code word in the same cycle. The other passes take the case's first 48 requests,
+    // whose GPS requests use all 32 PRNs.
     for (int i = 0; i < 5 * 12; i++) begin
       if (i >= 12 && i < 24) words.push_back(with_dwell(request_word(27 + 4 * (i % 4)), 1));
-      else words.push_back(with_dwell(request_word(i), 1));
+      else words.push_back(with_dwell(request_word(i < 12 ? i : i - 12), 1));
     end
     post_batch(words);
     if (epochs_done != 0) fail("the workload was not posted before the first epoch completed");
     wait_required();
+
+    // every C/A code against the model
+    for (int r = 0; r < result_count; r++)
+      if (!post_word[result_post[r]][31] && result_checked[r]) prn_checked[post_word[result_post[r]][27:23]] = 1'b1;
+    for (int p = 0; p < 32; p++)
+      if (!prn_checked[p]) fail($sformatf("no GPS result of PRN %0d was compared with the model", p + 1));
 
     for (int b = 0; b < burst_count; b++) begin
       if (burst_results[b] != 12) begin
