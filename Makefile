@@ -12,7 +12,12 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
 LEVELS := cor_cluster stibnite_cor
-STAGES := synth floorplan pdn scan global_place detail_place
+STAGES := synth floorplan pdn scan global_place detail_place cts global_route route
+# The top is placed against the placed cluster's views and built from the clock tree on against
+# its globally routed views, so that it need not wait for the cluster's detailed routing. Sign-off
+# and the flat checks read the final views. All three share the placed cluster's abstract.
+PLACED_VIEWS := $(BUILD)/cor_cluster/views_placed
+ROUTED_VIEWS := $(BUILD)/cor_cluster/views_global_route
 CLUSTER_VIEWS := $(BUILD)/cor_cluster/views
 LIB_DIR := $(BUILD)/lib
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -23,13 +28,15 @@ TOOLS := $(shell yosys -V; openroad -version)
 # make LEVEL=cor_cluster place    one level through detailed placement
 # make place                      the top, and the cluster under it first
 # make flow                       both levels, the cluster views and the pictures
-.PHONY: help $(STAGES) place views image flow ci-flow
+.PHONY: help $(STAGES) place views image flow ci-flow final gds
 help:
 	@echo "targets: $(STAGES) place views image flow ci-flow (LEVEL=$(LEVEL), NUM_THREADS=$(NUM_THREADS))"
 
 $(STAGES): %: $(BUILD)/$(LEVEL)/%.odb
 place: detail_place
-views: $(CLUSTER_VIEWS)/cor_cluster.lef
+final: $(BUILD)/$(LEVEL)/final.odb
+gds: $(BUILD)/$(LEVEL)/final.gds
+views: $(CLUSTER_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/cor_cluster.lef $(PLACED_VIEWS)/cor_cluster.lef
 image: $(BUILD)/$(LEVEL)/placed.png
 flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png) views
 
@@ -58,6 +65,11 @@ pdn_inputs = $(call common_inputs,$1) flow/pdn.tcl
 scan_inputs = $(call common_inputs,$1) flow/scan.tcl
 global_place_inputs = $(call common_inputs,$1) flow/place.tcl
 detail_place_inputs = $(call common_inputs,$1) flow/detail_place.tcl
+cts_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/cts.tcl
+global_route_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/global_route.tcl
+route_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/detail_route.tcl
+final_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/finish.tcl
+gds_inputs = flow/gds.py
 views_inputs = $(call common_inputs,$1) flow/views.tcl
 image_inputs = flow/image.py
 
@@ -70,10 +82,13 @@ $(BUILD)/%.hash: FORCE
 
 # STAGES
 flow_env = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NUM_THREADS=$(NUM_THREADS) SDC_FILE=constraints/$1.sdc \
-    LIB_DIR=$(LIB_DIR) RTL_DIR=$(RTL_DIR) CLUSTER_VIEWS=$(CLUSTER_VIEWS) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
-run_openroad = $(call flow_env,$1) openroad -no_init -exit flow/$2.tcl > $(BUILD)/$1/$3.log 2>&1 \
+    LIB_DIR=$(LIB_DIR) RTL_DIR=$(RTL_DIR) CLUSTER_VIEWS=$(or $2,$(PLACED_VIEWS)) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
+run_openroad = $(call flow_env,$1,$4) openroad -no_init -exit flow/$2.tcl > $(BUILD)/$1/$3.log 2>&1 \
     || { tail -n 30 $(BUILD)/$1/$3.log; exit 1; }
-cluster_views_for = $(if $(filter stibnite_cor,$1),$(CLUSTER_VIEWS)/cor_cluster.lef)
+cluster_views_for = $(if $(filter stibnite_cor,$1),$(PLACED_VIEWS)/cor_cluster.lef)
+routed_views_for = $(if $(filter stibnite_cor,$1),$(ROUTED_VIEWS)/cor_cluster.lef)
+final_views_for = $(if $(filter stibnite_cor,$1),$(CLUSTER_VIEWS)/cor_cluster.lef)
+cluster_gds_for = $(if $(filter stibnite_cor,$1),$(BUILD)/cor_cluster/final.gds)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash | $(LIBS)
 	@echo "synth $*"
@@ -97,15 +112,53 @@ $(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.hash $(BUILD)/%/scan.odb
 $(BUILD)/%/detail_place.odb: $(BUILD)/%/detail_place.hash $(BUILD)/%/global_place.odb
 	$(call run_openroad,$*,detail_place,detail_place)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash $(BUILD)/%/detail_place.odb $$(call routed_views_for,$$*)
+	$(call run_openroad,$*,cts,cts,$(ROUTED_VIEWS))
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash $(BUILD)/%/cts.odb
+	$(call run_openroad,$*,global_route,global_route,$(ROUTED_VIEWS))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.hash $(BUILD)/%/global_route.odb
+	$(call run_openroad,$*,detail_route,route,$(ROUTED_VIEWS))
+
+# FINAL DATABASE AND GDS
+$(BUILD)/%/final.odb: $(BUILD)/%/final.hash $(BUILD)/%/route.odb
+	$(call run_openroad,$*,finish,final,$(ROUTED_VIEWS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/gds.hash $$(call cluster_gds_for,$$*)
+	GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    GDS_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(KIT_LEFS)/fakeram_256x64.lef $(KIT_LEFS)/fakeram_256x128.lef $(call final_views_for,$*)" \
+	    GDS_CELLS="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(call cluster_gds_for,$*)" \
+	    GDS_EMPTY_ALLOWED='^fakeram_' klayout -zz -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/gds.log; exit 1; }
+
 # CLUSTER VIEWS
 # One session per corner: with several corners loaded, every view gets the slow corner's
 # clock-to-output.
-$(CLUSTER_VIEWS)/cor_cluster.lef: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/detail_place.odb
-	@mkdir -p $(@D)
+# Files are replaced only where their content changed, so that the top's stages keep their dates.
+cluster_views = rm -rf $1.new && mkdir -p $1.new $1 && \
 	for corner in ss ff tt; do \
-	    CORNER=$$corner TIMING_VIEWS=1 $(call flow_env,cor_cluster) openroad -no_init -exit flow/views.tcl \
-	        > $(BUILD)/cor_cluster/views_$$corner.log 2>&1 || { tail -n 30 $(BUILD)/cor_cluster/views_$$corner.log; exit 1; }; \
-	done
+	    CORNER=$$corner TIMING_VIEWS=1 VIEW_SOURCE=$2 $(call flow_env,cor_cluster,$1.new) openroad -no_init -exit flow/views.tcl \
+	        > $1/views_$$corner.log 2>&1 || { tail -n 30 $1/views_$$corner.log; exit 1; }; \
+	done && \
+	for file in $1.new/*; do cmp -s $$file $1/$$(basename $$file) || mv $$file $1/; done && rm -rf $1.new
+
+# Each folder's stamp records the run; the files in it keep their dates while unchanged.
+$(PLACED_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/detail_place.odb
+	$(call cluster_views,$(PLACED_VIEWS),detail_place)
+	touch $@
+
+$(ROUTED_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/global_route.odb $(PLACED_VIEWS)/cor_cluster.lef
+	$(call cluster_views,$(ROUTED_VIEWS),global_route)
+	cmp -s $(PLACED_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/cor_cluster.lef || cp -p $(PLACED_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/
+	touch $@
+
+$(CLUSTER_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/final.odb $(PLACED_VIEWS)/cor_cluster.lef
+	$(call cluster_views,$(CLUSTER_VIEWS),final)
+	cmp -s $(PLACED_VIEWS)/cor_cluster.lef $(CLUSTER_VIEWS)/cor_cluster.lef || cp -p $(PLACED_VIEWS)/cor_cluster.lef $(CLUSTER_VIEWS)/
+	touch $@
+
+$(foreach views,$(PLACED_VIEWS) $(ROUTED_VIEWS) $(CLUSTER_VIEWS),$(views)/cor_cluster.lef): %/cor_cluster.lef: %/stamp ;
 
 # PICTURES
 $(BUILD)/%/placed.png: $(BUILD)/%/detail_place.odb $(BUILD)/%/image.hash

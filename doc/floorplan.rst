@@ -240,6 +240,33 @@ between M6 and M7 and between M7 and M8 are placed at a cut pitch of 0.08 um,
 and between M8 and M9 at 0.114 um, to keep the deck's cut spacing. Signals use
 M1 to M7, and M8 and M9 carry power only.
 
+Clock trees
+-----------
+
+Each level's tree is built by the tree builder and then adjusted by the flow,
+in this order:
+
+* The SRAM clock pins leave the clock net before the tree is built, since the
+  builder would otherwise give them a macro tree of their own.
+* The built tree is trimmed. The builder balances gated branches coarsely, so
+  in rounds we take the registers' median arrival at SS, drop a delay buffer
+  above an ungated leaf whose registers arrive more than 15 ps late, and put a
+  ``BUFx4`` ahead of every leaf net whose registers arrive more than 15 ps
+  early.
+* Each SRAM clock pin joins the ungated net that arrives closest to the
+  registers' median less 35 ps, with nearness as a tie-breaker. The SRAM pins
+  thus lead their interface registers without delay cells on the data side.
+* At the top, the cluster clock pins are also taken off before the tree is
+  built. A trunk of ``BUFx12`` cells, one every 40 um, climbs the spine from
+  the clock pin to the hub, where one buffer drives the four cluster pins over
+  equal wires. The trunk's target arrival at those pins is the top registers'
+  mean less the cluster's own mean latency, which the routed cluster's views
+  give. Delay buffers are added at the hub while the pins are early, or ahead
+  of the top's own tree while they are late.
+
+Setup and hold are repaired after these steps, with the constraints read again
+so that the port budgets count from the built tree.
+
 Open points
 -----------
 

@@ -301,8 +301,11 @@ timed as functional operation.
      - chain ``k`` (0 to 19) of cluster ``c`` (0 to 3), wired straight
        through the top to the cluster's ``scan_in[k]`` and ``scan_out[k]``
 
-Chains of the ring's registers shift on ``ring_clk`` and all others on
-``core_clk``. No chain ends on a synchronizer's first stage.
+Chains 0 to 2 hold the ring's registers and shift on ``ring_clk``, and all
+others shift on ``core_clk``, so both clocks must pulse during shift. The SDFH
+flop has only an inverting output, so a chain inverts the pattern when its
+length is odd. The chain lengths and members are listed in each build's
+``scan_chains.txt``. No chain ends on a synchronizer's first stage.
 
 Floorplan checks
 ----------------

@@ -12,8 +12,8 @@ ci-python:
 	$(PYTEST) model/test_model.py tests
 
 ci-signoff:
-	signoff run signoff/stibnite_cor.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_top
-	signoff run signoff/cor_cluster.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/signoff_cluster
+	signoff run signoff/stibnite_cor.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(CI_OUT)/signoff_top
+	signoff run signoff/cor_cluster.toml --only lock,design,coverage -j $(NUM_THREADS) --out $(CI_OUT)/signoff_cluster
 
 ci-floorplan: $(BUILD)/cor_cluster/global_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/cor_cluster/global_place.odb

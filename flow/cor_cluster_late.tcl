@@ -1,0 +1,20 @@
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set cts_trim_rounds 8
+set cts_trim_window_ps 15
+set cts_trim_buffer BUFx4_ASAP7_75t_L
+set cts_sram_advance_ps 35
+set cts_setup_margin 0
+set cts_hold_margin 10                 ;# flat hold inside the cluster reads a few ps worse than alone
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+set route_setup_margin 0
+set route_hold_margin 10
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

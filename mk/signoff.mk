@@ -1,0 +1,16 @@
+# SIGN-OFF
+# Both levels from the sources to GDS, the sign-off command on each, the cluster first, and the
+# project's own checks. A level whose verdict is OPEN passes here; FAIL and ERROR stop.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-cluster signoff-top
+
+signoff: signoff-top
+	$(MAKE) checks scan-sim xprop
+	@echo "signoff: both levels judged, own checks passed"
+
+signoff-cluster: $(BUILD)/cor_cluster/final.gds views
+	signoff run signoff/cor_cluster.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/cor_cluster
+
+signoff-top: signoff-cluster $(BUILD)/stibnite_cor/final.gds
+	signoff run signoff/stibnite_cor.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/stibnite_cor
