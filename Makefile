@@ -27,8 +27,10 @@ TOOLS := $(shell yosys -V; openroad -version)
 # FLOW TARGETS
 # make LEVEL=cor_cluster place    one level through detailed placement
 # make place                      the top, and the cluster under it first
-# make flow                       both levels, the cluster views and the pictures
-.PHONY: help $(STAGES) place views image flow ci-flow final gds
+# make LEVEL=cor_cluster gds      one level through routing, fill and GDS
+# make flow                       both levels to GDS, the cluster views and the pictures
+# make signoff                    make flow, then the sign-off command on each level and the own checks
+.PHONY: help $(STAGES) place views image routed_image flow ci-flow final gds
 help:
 	@echo "targets: $(STAGES) place views image flow ci-flow (LEVEL=$(LEVEL), NUM_THREADS=$(NUM_THREADS))"
 
@@ -38,7 +40,8 @@ final: $(BUILD)/$(LEVEL)/final.odb
 gds: $(BUILD)/$(LEVEL)/final.gds
 views: $(CLUSTER_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/cor_cluster.lef $(PLACED_VIEWS)/cor_cluster.lef
 image: $(BUILD)/$(LEVEL)/placed.png
-flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png) views
+routed_image: $(BUILD)/$(LEVEL)/routed.png
+flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/placed.png $(BUILD)/$(level)/routed.png) views
 
 # LIBERTY
 # Both tools read plain Liberty, so the kit's compressed views are unpacked once.
@@ -166,6 +169,12 @@ $(BUILD)/%/placed.png: $(BUILD)/%/detail_place.odb $(BUILD)/%/image.hash
 	    IMAGE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(KIT_LEFS)/fakeram_256x64.lef $(KIT_LEFS)/fakeram_256x128.lef $(call cluster_views_for,$*)" \
 	    klayout -zz -r flow/image.py > $(BUILD)/$*/image_png.log 2>&1
+
+$(BUILD)/%/routed.png: $(BUILD)/%/final.odb $(BUILD)/%/image.hash
+	IMAGE_DEF=$(BUILD)/$*/final.def IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(KIT_LEFS)/fakeram_256x64.lef $(KIT_LEFS)/fakeram_256x128.lef $(call cluster_views_for,$*)" \
+	    klayout -zz -r flow/image.py > $(BUILD)/$*/image_routed.log 2>&1
 
 # CI
 # The cluster through global placement, then the checks that the placed database must pass.

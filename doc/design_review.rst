@@ -58,18 +58,20 @@ records in runs/.
      - serious
      - SRAM clock pins one stage above their interface registers, 30 to
        45 ps early
-     - the next milestone's clock tree run: hold buffers and the flat clock
-       table
+     - run e: ``make checks-sram-hold`` (flat hold at every SRAM input) and
+       ``make checks-clock-tree`` (flat clock table)
    * - DR-7
      - boundary hold short by 7 to 13 ps on about 440 cluster inputs
      - serious
      - 70 ps minimum input delay at the cluster ports, delay cells at the hub
-     - cluster SDC (doc/integration.rst); flat hold at the next milestone
+     - cluster SDC (doc/integration.rst); run e: ``make checks-boundary-hold``
+       (flat hold at the cluster inputs of all four copies)
    * - DR-8
      - point feeds over the SRAM band gave 3.4% drop against a 2% share
      - serious
      - shares of 2.4% (top) and 0.6% (cluster), feeds along the M9 straps
-     - locked limits; the ir check at the next milestone
+     - locked limits; run e: the sign-off's ir check and
+       ``make checks-ir-shares``
    * - DR-9
      - a collector for one pass would hold passes up
      - minor

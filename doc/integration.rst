@@ -283,6 +283,13 @@ Cluster straps reach M5 and the top joins them from M6. The top's mesh on M8
 and M9 must be fed at points along its M9 straps under the chip's power
 bumps, not at one point per bump.
 
+For the top's IR-drop runs we take each rail's bumps 50 um apart in both
+directions, the VSS grid offset from the VDD grid by 25 um in x, each bump
+with a 16 um pad on the nearest M9 strap of its rail, feeding it at three
+points 6 um apart. ``scripts/bump_sources.py`` writes these points into the
+top's sign-off configuration from the database. The cluster is fed over all
+its M5 straps, which the top joins from M6.
+
 Scan
 ----
 

@@ -274,3 +274,12 @@ rework (run c), against the 30,000 planned and 45,000 allowed at synthesis.
 The scheduler's 1,024 entries with five flops each and their update logic
 are 24,045 cells and its search and pick 13,800. The top's size stays open
 with these figures; nothing is padded or cut to meet it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b97347d, the last change to ``rtl/``. The first
+routed runs of both levels (run e in runs/) and the review table called for no
+further RTL change that could be made without reworking the scheduler. A later
+RTL change needs a reason from a report, a review or a failing test, and the
+top's size is such a reason.

@@ -32,7 +32,7 @@ set_flow_constraints
 set_propagated_clock [all_clocks]
 trim_clock_skew $core_clock $cts_trim_rounds $cts_trim_window_ps $cts_trim_buffer
 estimate_parasitics -placement
-hang_sram_clocks $core_clock $sram_clock_pins $cts_sram_advance_ps
+hang_sram_clocks $core_clock $sram_clock_pins $cts_sram_advance_ps $cts_sram_buffer
 if {[llength $hard_clock_pins] > 0} {
     build_block_trunk $hard_clock_pins
 }

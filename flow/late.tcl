@@ -59,10 +59,12 @@ proc iterm_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM clock pin joins the net of the ungated tree that arrives closest to the registers'
-# median less the advance, with nearness as a tie-breaker, so that it leads its interface
-# registers without delay cells.
-proc hang_sram_clocks {port pins advance_ps} {
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the net of the ungated tree
+# whose estimated arrival at the pin comes closest to the registers' median less the advance, so
+# that it leads its interface registers without delay cells on the data side. Nearness weighs in
+# too: an SRAM clock pin carries 25 fF, and a long branch to it is slow.
+proc hang_sram_clocks {port pins advance_ps buffer} {
+    set block [ord::get_db_block]
     set tree [clock_tree_nets $port]
     set by_net [leaf_arrivals $port]
     set all {}
@@ -77,6 +79,7 @@ proc hang_sram_clocks {port pins advance_ps} {
         if {![dict exists $arrivals $port ss]} continue
         lappend candidates [list $net $driver [expr {[dict get $arrivals $port ss] * 1e12}]]
     }
+    set count 0
     foreach pin $pins {
         lassign [iterm_location $pin] x y
         set best {}
@@ -85,16 +88,27 @@ proc hang_sram_clocks {port pins advance_ps} {
             lassign $candidate net driver arrival
             lassign [iterm_location $driver] dx dy
             set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
-            set score [expr {abs($arrival + 0.1 * $distance - $target) + 0.05 * $distance}]
+            set estimate [expr {$arrival + 0.3 * $distance + 20.0}]
+            set score [expr {abs($estimate - $target) + 0.2 * $distance}]
             if {$score < $best_score} {
                 set best $candidate
                 set best_score $score
+                set best_estimate $estimate
             }
         }
         lassign $best net driver arrival
-        $pin connect $net
-        puts [format "sram clock %s on %s: driver at %.1f ps, target %.1f ps" [[$pin getInst] getName] \
-            [$net getName] $arrival $target]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] sram_clock_buffer_$count]
+        set macro [[$pin getInst] getBBox]
+        set side [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? -1 : 1}]
+        $inst setLocation [expr {$x + $side * [dbu 3.0]}] $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set local [odb::dbNet_create $block sram_clock_$count]
+        [$inst findITerm Y] connect $local
+        $pin connect $local
+        incr count
+        puts [format "sram clock %s from %s: driver at %.1f ps, estimate %.1f ps, target %.1f ps" \
+            [[$pin getInst] getName] [$net getName] $arrival $best_estimate $target]
     }
 }
 

@@ -11,6 +11,7 @@ set cts_trim_rounds 8
 set cts_trim_window_ps 15
 set cts_trim_buffer BUFx4_ASAP7_75t_L
 set cts_sram_advance_ps 35
+set cts_sram_buffer BUFx8_ASAP7_75t_L
 set cts_setup_margin 0
 set cts_hold_margin 5
 
