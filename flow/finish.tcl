@@ -23,4 +23,10 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# The extraction annotates only the first corner of the session, so the report reads it back for
+# each.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/final.spef
+}
 write_late_report final 20

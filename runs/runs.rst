@@ -2,10 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the SS corner with
-the SDC's 5% derates and 30 ps setup uncertainty, estimated wires and ideal
-clocks, until the clock tree is built. The top's timing rests on the placed
-cluster's abstract, so it is an estimate. Hold, overflow and DRC come with the
-clock tree and routing.
+the SDC's 5% derates and 30 ps setup uncertainty. Up to detailed placement it
+has estimated wires and ideal clocks; from run e on, rows name the stage, and
+a sign-off row has extracted wires and propagated clocks. Hold is the worst
+of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,25 @@ clock tree and routing.
      - not run
      - 69,367
      - 10,919.5
+   * - `e <2026-12-20-e-first-routed.rst>`_
+     - fd8ae32
+     - cor_cluster
+     - sign-off on the routed database
+     - +3.6
+     - 0
+     - +6.7
+     - 0
+     - clean
+     - 35,414
+     - 4,738.7
+   * - `e <2026-12-20-e-first-routed.rst>`_
+     - fd8ae32
+     - stibnite_cor
+     - global route
+     - -3.7
+     - -10.4
+     - +4.1
+     - 0
+     - not routed
+     - 80,471
+     - 11,979.8

@@ -115,6 +115,13 @@ name = "core_clk"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The cluster has no synchronizer for test_mode to bypass. The port stays, so that the four copies
+# and the interface specification keep one scan test pin list.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the cluster has no reset synchronizer for the test mode to bypass; the port is kept for the shared scan test wiring"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,147 @@
+Run e: the first clock trees and routing
+========================================
+
+``make NUM_THREADS=8`` at the commits named below: the cluster through
+detailed routing, fill, GDS and its three sets of views, then a whole
+``signoff run`` on it; the top through its clock tree and global routing,
+with its detailed routing still running when this record was written.
+
+.. image:: images/cor_cluster_routed_e.png
+   :width: 45%
+
+.. image:: images/stibnite_cor_placed.png
+   :width: 45%
+
+The cluster's picture is its final DEF (cell outlines, M4 and up); the top's
+is the placed picture of run d, since the top has no routed database yet.
+
+Clock trees
+-----------
+
+The tree builder alone gave the cluster's registers 371 to 481 ps at SS
+(with the 73 ps of the port's driver): the ungated registers sat behind a
+chain of eight delay buffers, and the engines' registers behind two levels
+of clock gates with a two-level tree below each. The trim in ``cts.tcl``
+took that to 415 to 446 ps with 284 leaf buffers and two delay buffers
+dropped; at the top it took 387-470 ps to 422-464 ps with 468 buffers.
+
+Hanging each SRAM clock pin straight on a leaf net (commit 5f73b45) let one
+leaf drive four of the top's SRAMs over long wires, 174 ps late at FF. Hold
+repair then put 11,235 buffers at the top, the worst endpoint at
+-193 ps on an SRAM's write data. With a ``BUFx8`` beside each SRAM clock pin
+(commit fd8ae32) the same repair found 5,891 endpoints, the worst at -82 ps
+on a scan input, and added 7,405 buffers::
+
+    sram clock u_bank_1.u_ram from clknet_leaf_21_core_clk_regs: driver at 370.0 ps, estimate 392.9 ps, target 395.6 ps
+    trunk: 0 hub and 6 root delay buffers, cluster pins at 233.6 ps, target 228.3 ps (top registers 595.9, cluster 367.6)
+
+The trunk reaches the cluster pins at 233.6 ps by the placement estimate: 57
+ps in the port's driver, 45 in the ``BUFx16f`` at the pin, 86 in the hub
+buffer with the 115 um climb to it, and 57 in the buffer beside each
+cluster pin, which carries 21 fF of the cluster's root net. The target, the
+top registers' mean less the cluster's 367.6 ps from its globally routed
+views, was 81 ps, so the flow delayed the top's own tree by six buffers to
+596 ps instead. The cluster's final views give 266.3 ps, not 367.6: the
+estimate from global routing overstates the cluster's tree by 100 ps, so
+the top is balanced against a latency that the routed cluster does not
+have. Sign-off's own figure for the cluster is 410 ps at SS with the port
+driver's delay.
+
+Cluster
+-------
+
+Commit fd8ae32, ``signoff run signoff/cor_cluster.toml`` on the first final
+database::
+
+    SIGNOFF FAIL cor_cluster (not signed off): 24 passed; failed: rtl, structure, electrical, record
+    setup_slack_ns=0.003648 hold_slack_ns=0.006707 power_mw=25.435 ir_drop_pct=0.316
+    clock_latency_ns=0.410 clock_skew_ns=0.040 port_skew_ns=0.018 clock_slew_ps=47.0
+    router_violations=0 drc_violations=0 mutants 26 of 30, control 15 of 20
+    lines 100%, branches 99.6%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed (run c)
+     - Global route
+     - Sign-off
+   * - setup WNS, SS
+     - +33.7 ps
+     - +9.0 ps
+     - +3.6 ps
+   * - hold WNS, FF
+     - not run
+     - +6.8 ps
+     - +6.7 ps
+   * - cells
+     - 31,683
+     - 35,414
+     - 35,414
+   * - utilization
+     - 54.5%
+     - 57.5%
+     - 57.5%
+
+Global routing had no overflow on any layer (M2 40.7%, M3 35.7%, M4
+24.7%, M5 8.9% of the resources), so the congestion report is empty.
+Detailed routing took about an hour on eight threads, from 10,892
+violations after the first pass to none after the ninth.
+
+The misses:
+
+- ``structure``: ``test_mode`` reaches no cell in the cluster. It is now
+  listed under ``[[allow]]`` with its reason.
+- ``electrical``: 11 pins over the 320 ps slew limit at SS, the worst 353.5
+  ps on a placement buffer's input. An ECO stage on the routed database
+  found 6 slew misses and no hold miss, added 6 buffers and marked 12 nets
+  for routing, but it is not in the flow yet. With extraction in the same
+  session, detailed routing reported 420,432 violations at 30% of its first
+  pass, since extraction drops the router's patches from the database in
+  hand. With extraction in a session of its own it started from 747
+  violations, and after 20 minutes stopped on a scan-enable pin without an
+  access point (DRT-1231) on a net that the ECO had not touched. Routing
+  such a net again and rerunning was not tried in this run.
+- ``rtl``: 54 of 4,536 registers' next states differ from the RTL, all in
+  the correlators' ``held_sums``, and 12 RTL registers (``window_quarter[3:0]``
+  of each engine's NCO) have no partner in the netlist. The netlist and the
+  synthesized netlist are equivalent, and the gate-level runs of all six
+  testbench runs pass on both, so we take it for a register that synthesis
+  removed as constant and the comparison then leaves free; this is not yet
+  shown.
+- ``record``: the run was not made with ``--record``.
+
+After the ``[[allow]]`` entry, the same database's run with ``--record``
+(figures in runs/signoff.csv) ended::
+
+    SIGNOFF OPEN cor_cluster (not signed off): 25 passed; open: rtl, electrical
+
+The scan flush passes on the routed netlist (``make scan-sim-cor_cluster``:
+20 of 20 chains, 89 s), and the hold-buffer count gives 4.16% of the
+cluster's cell area (2,705 ``BUFx2``) against 8%; at the top's global route
+it is 5.46% (8,967) against 10%, and SLVT is 0.56% of all cells flat.
+
+Top
+---
+
+Commit fd8ae32. After the clock tree the top held 78,827 cells (17,085
+buffers) at 79.6% of its core, with setup at -1.6 ps. Global routing had no
+overflow (M2 29.6%, M3 37.3%, M4 20.5%, M5 18.3%, M6 8.3%, M7 2.0%) and left
+setup at -3.7 ps and TNS -10.4 ps in the scheduler's search, and hold at
++4.1 ps after 1,562 more buffers. Detailed routing found 27,600 violations
+after its first pass, against 10,892 in the cluster, and its second pass
+ran at about 40 minutes, so the top has no routed database, GDS or sign-off
+run in this record.
+
+Not run or not measured
+-----------------------
+
+- The top's detailed routing, GDS, sign-off run, and the assembled GDS with
+  the four cluster placements.
+- Flat timing across both levels, the flat clock table, the cluster's budgets
+  in four placements, DR-6, DR-7 and DR-8 at the top: ``make checks`` needs
+  the top's sign-off outputs.
+- The scan shift simulation on the routed cluster netlist.
+- The per-corner lines at the end of the flow's stage reports are wrong:
+  the path search by scene returns a path of another group (5,090 ps of
+  setup slack at SS). The total lines below them are right.

@@ -10,51 +10,63 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![placed top level](runs/images/stibnite_cor_placed.png)
+![routed cluster](runs/images/cor_cluster_routed_e.png)
 
-**State: trial netlist, not signed off.** Both levels are synthesized from
-the whole RTL and placed on the designed floorplan with scan flops and clock
-gates; clock trees, routing and sign-off come next. The open items are listed
-below and in `signoff/pending`.
+**State: RTL frozen at b97347d, not signed off.** The cluster is routed to
+GDS and has had its first whole `signoff run` (FAIL on four checks, below).
+The top has its clock tree and global routing; its detailed routing, GDS and
+sign-off have not finished. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
-Figures from runs c (cluster, commit 012bf07) and d (top, commit b97347d) unless a run is named; placed timing is
-at the SS corner with 5% derates and the limits' uncertainty, with estimated
-wires and ideal clocks, so it is an estimate until the clock tree and
-routing exist. "Not measured" means the stage that measures it has not run.
+Cluster figures are from run e's `signoff run` (commit fd8ae32): extracted
+wires, clocks propagated, 5% derates and the limits' uncertainty. Top
+figures are from run e's global route (commit fd8ae32, estimated wires) or
+earlier runs where named. "Not measured" means the stage or check that
+measures it has not run.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz, SS | 0 ps (milestone: about -50 ps placed) | +33.7 ps placed | -3.4 ps placed | milestone met, sign-off open |
-| Hold, SS and FF | 0 ps | not measured | not measured | open |
-| Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit d09f22c) | met |
-| Testbench runs | all pass, under 40 s together | | 6 of 6 pass in 38.5 s (commit d438119) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | | 83% of 30 (25), 95% of 20 in control (commit d438119's bench) | open, survivors listed in `signoff/pending` |
-| Coverage | 90% lines and branches | not run | not run | from RTL freeze |
-| Cells at synthesis | 1.5 x planned | 32,274 (planned 46,000) | 67,359, 61,749 without buffers (limit 45,000) | open at the top |
-| Cluster utilization at RTL freeze | 53% | 54.5% placed | | RTL not frozen |
-| Scan chains | at most 300 flops | 20 of 221 to 222 | 56 of 245 to 268 | met |
-| SLVT share | at most 28% of cells | 0% | 1.1% | met so far |
-| Insertion delay | at most 600 ps | not measured | not measured | open |
-| Core skew, SRAM clock pins included | at most 100 ps | not measured | not measured | open |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | not measured | not measured | open |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | not measured | not measured | open |
-| Port budgets | as in the limits and doc/integration.rst | SDC checked by `signoff --early` | SDC checked by `signoff --early` | timing open |
-| DRC, LVS, antennas | clean | not run | not run | open |
+| Setup at 982.08 MHz | 0 ps | +3.6 ps (SS, sign-off) | -3.7 ps at global route | open at the top |
+| Hold, SS and FF | 0 ps | +6.7 ps (FF, sign-off) | +4.1 ps at global route | open at the top |
+| Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench) | met |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL (commit d438119) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (commit d438119) | open at the top, in `signoff/pending` |
+| Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% (commit 389f653) | met |
+| Cells at synthesis | 1.5 x planned | 32,274 (limit 46,000) | 67,359 (limit 45,000) | open at the top |
+| Cluster utilization | 53% at RTL freeze | 57.5% routed (54.5% placed) | | open |
+| Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268, flushed on the placed netlists | met |
+| SLVT share | at most 28% of cells | 0% | 1.3% after the clock tree | met so far |
+| Insertion delay | at most 600 ps, flat | 410 ps inside the cluster (SS) | not measured flat; top registers at 596 ps by the placement estimate | open |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 40 ps inside the cluster | not measured flat | open |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.16% (2,705 buffers, `make checks-layout-counts`) | 5.46% at global route (8,967 buffers) | met in the cluster, open at the top |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.32% | not measured | met in the cluster |
+| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 18 ps) | not measured | open at the top |
+| DRC, LVS, routing | clean | clean (11,121 markers of stock-block rules not judged) | not routed | open at the top |
 
-The top's size is the main open item: the scheduler's per-entry state and
-search take 37,900 of the top's cells (records of runs a to d in runs/).
+The top's size is the main open item of the RTL: the scheduler's per-entry
+state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- The top's size, and the mutant survivors, stand in `signoff/pending` with
-  their figures.
-- Clock trees, routing, GDS, the cluster's abstract from the routed block,
-  hold, IR drop, DRC and LVS, flat timing across both levels and the
-  project's own checks of the targets that `signoff` does not measure come
-  next; `make signoff` is not written yet, so no whole sign-off has run.
-- Coverage runs from RTL freeze on; the RTL is not frozen.
+- The top's detailed routing ran at about 40 minutes a pass with 27,600
+  violations after the first; it needs a less crowded core or a lower
+  adjustment on M2 and M3, and then its GDS, the assembled GDS and its
+  `signoff run`.
+- The cluster's sign-off misses (`rtl`, `electrical`) stand in
+  `signoff/pending` with their figures; an ECO stage for the slew misses is
+  not in the flow yet.
+- The cluster's tree is 266 ps from its pin by its final views (410 ps with
+  the port driver in sign-off), against 200 ps planned, and the top was
+  balanced against the 367.6 ps of the globally routed views. The clock
+  latency budget table in doc/integration.rst is not met as written.
+- The project's flat checks (`make checks`) need the top's sign-off outputs
+  and have not run on routed data. The scan shift simulation passes on the
+  routed cluster and the placed top, and the four-state run passes. Icarus cannot read eight RTL
+  files (a variable index into a packed array's outer dimension), so the
+  four-state run simulates Yosys's elaboration of the RTL.
+- The top's size and the mutant survivors stand in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -84,10 +96,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: Python tests, `signoff run --only lock,design,bench` on both levels, the cluster through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: Python tests (with the own checks' failing-input tests), `signoff run --only lock,design,bench,mutants,coverage` on the top and `lock,design,coverage` on the cluster, the cluster through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make bench` | every testbench run with the project's cell models |
 | `make place` | both levels through detailed placement (`LEVEL=cor_cluster` for the cluster alone) |
-| `make flow` | both levels, the cluster's views and the layout pictures |
+| `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, fill and GDS |
+| `make flow` | both levels to GDS, the cluster's views and the layout pictures |
+| `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below |
+| `make checks` | flat timing, the flat clock table, the cluster budgets in four placements, hold buffers, SLVT, DR-6, DR-7 and DR-8 from the sign-off outputs |
+| `make scan-sim`, `make xprop` | the scan flush through every chain, and the four-state reset run in Icarus |
 | `make model` | the Murphi model checks (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
