@@ -91,6 +91,13 @@ the 12. Insertion then stays 150 ps below the 600 ps limit, and the bank
 advance matches the top's SRAMs, so that skew with SRAM pins included stays
 near 45 + 20 = 65 ps, under 100.
 
+The first routed cluster (run e in runs/) misses this split. Its final views
+put its registers' mean 266.3 ps after its pin at SS and 155.3 ps at FF, and
+sign-off measures 40 ps of spread among them. The trunk reaches the cluster
+pins 233.6 ps after the top's clock pin by the placement estimate, against
+the 250 ps above, so the cluster's registers land near 500 ps, and the top's
+own tree is delayed to meet them.
+
 Top ports
 ---------
 

@@ -3,8 +3,8 @@ Run e: the first clock trees and routing
 
 ``make NUM_THREADS=8`` at the commits named below: the cluster through
 detailed routing, fill, GDS and its three sets of views, then a whole
-``signoff run`` on it; the top through its clock tree and global routing,
-with its detailed routing still running when this record was written.
+``signoff run`` on it; the top through its clock tree and global routing.
+The top's detailed routing did not finish.
 
 .. image:: images/cor_cluster_routed_e.png
    :width: 45%
@@ -128,10 +128,12 @@ Commit fd8ae32. After the clock tree the top held 78,827 cells (17,085
 buffers) at 79.6% of its core, with setup at -1.6 ps. Global routing had no
 overflow (M2 29.6%, M3 37.3%, M4 20.5%, M5 18.3%, M6 8.3%, M7 2.0%) and left
 setup at -3.7 ps and TNS -10.4 ps in the scheduler's search, and hold at
-+4.1 ps after 1,562 more buffers. Detailed routing found 27,600 violations
-after its first pass, against 10,892 in the cluster, and its second pass
-ran at about 40 minutes, so the top has no routed database, GDS or sign-off
-run in this record.
++4.1 ps after 1,562 more buffers. Detailed routing found 27,600 violations after its first pass, against
+10,892 in the cluster, and 4,196 after its second. In its third pass, at
+2,831 violations and 70%, the kernel killed it for memory: it held 29.5 GB
+while the cluster's ECO trial and sign-off ran beside it on the 48 GB
+machine. The top therefore has no routed database, GDS or sign-off run in
+this record.
 
 Not run or not measured
 -----------------------

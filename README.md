@@ -50,10 +50,10 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- The top's detailed routing ran at about 40 minutes a pass with 27,600
-  violations after the first; it needs a less crowded core or a lower
-  adjustment on M2 and M3, and then its GDS, the assembled GDS and its
-  `signoff run`.
+- The top's detailed routing went from 27,600 violations after its first
+  pass to 4,196 after its second, at 25 to 40 minutes a pass, and was killed
+  for memory (29.5 GB) in its third while other runs shared the machine. Its
+  GDS, the assembled GDS and its `signoff run` follow once it is routed.
 - The cluster's sign-off misses (`rtl`, `electrical`) stand in
   `signoff/pending` with their figures; an ECO stage for the slew misses is
   not in the flow yet.
