@@ -103,12 +103,14 @@ The misses:
   access point (DRT-1231) on a net that the ECO had not touched. Routing
   such a net again and rerunning was not tried in this run.
 - ``rtl``: 54 of 4,536 registers' next states differ from the RTL, all in
-  the correlators' ``held_sums``, and 12 RTL registers (``window_quarter[3:0]``
-  of each engine's NCO) have no partner in the netlist. The netlist and the
-  synthesized netlist are equivalent, and the gate-level runs of all six
-  testbench runs pass on both, so we take it for a register that synthesis
-  removed as constant and the comparison then leaves free; this is not yet
-  shown.
+  the correlators' ``held_sums`` (bits 1 to 6 of the Q sums differ, and some
+  I-sum bits are undecided), and 12 RTL registers (``window_quarter[3:0]`` of
+  each engine's NCO) have no partner in the netlist. Those 12 are
+  unobservable, since the steps of 16,368 quarter chips leave the low four
+  bits and their carries alone, and synthesis removed them. That does not
+  explain ``held_sums``. The netlist and the synthesized netlist are
+  equivalent, and all six testbench runs pass on both with bit-exact
+  energies; the cause is not yet shown.
 - ``record``: the run was not made with ``--record``.
 
 After the ``[[allow]]`` entry, the same database's run with ``--record``
