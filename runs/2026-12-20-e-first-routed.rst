@@ -107,10 +107,16 @@ The misses:
   I-sum bits are undecided), and 12 RTL registers (``window_quarter[3:0]`` of
   each engine's NCO) have no partner in the netlist. Those 12 are
   unobservable, since the steps of 16,368 quarter chips leave the low four
-  bits and their carries alone, and synthesis removed them. That does not
-  explain ``held_sums``. The netlist and the synthesized netlist are
-  equivalent, and all six testbench runs pass on both with bit-exact
-  energies; the cause is not yet shown.
+  bits and their carries alone, and synthesis removed them. The netlist
+  holds only 16 of each correlator's 20 ``held_q`` flops: bit 0 of each
+  wiped-off Q sample is always 1, because one of its two products is doubled
+  and the other is odd, so synthesis replaced those flops by a constant. The
+  comparison starts the RTL's copies from any value, and a 0 there changes
+  the Q sums, which are the bits that differ. The same holds for ``held_i``
+  in the RTL, whose flops synthesis kept, and the I sums are the undecided
+  ones. The netlist and the synthesized netlist are equivalent, and all six
+  testbench runs pass on both from random starts with bit-exact energies.
+  Not registering the constant bit in the RTL would remove the difference.
 - ``record``: the run was not made with ``--record``.
 
 After the ``[[allow]]`` entry, the same database's run with ``--record``
