@@ -13,7 +13,8 @@ placed four times.
 ![routed cluster](runs/images/cor_cluster_routed_e.png)
 
 **State: RTL frozen at b97347d, not signed off.** The cluster is routed to
-GDS and has had its first whole `signoff run` (FAIL on four checks, below).
+GDS, and its first whole `signoff run` ends SIGNOFF OPEN with `rtl` and
+`electrical` open.
 The top has its clock tree and global routing; its detailed routing, GDS and
 sign-off have not finished. The open items are listed below and in
 `signoff/pending`.
@@ -55,8 +56,9 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   for memory (29.5 GB) in its third while other runs shared the machine. Its
   GDS, the assembled GDS and its `signoff run` follow once it is routed.
 - The cluster's sign-off misses (`rtl`, `electrical`) stand in
-  `signoff/pending` with their figures; an ECO stage for the slew misses is
-  not in the flow yet.
+  `signoff/pending` with their figures. The `rtl` miss comes from flops that
+  hold a constant bit (bit 0 of each wiped-off sample), which synthesis
+  removes; an ECO stage for the slew misses is not in the flow yet.
 - The cluster's tree is 266 ps from its pin by its final views (410 ps with
   the port driver in sign-off), against 200 ps planned, and the top was
   balanced against the 367.6 ps of the globally routed views. The clock
