@@ -3,8 +3,8 @@ Run e: the first clock trees and routing
 
 ``make NUM_THREADS=8`` at the commits named below: the cluster through
 detailed routing, fill, GDS and its three sets of views, then a whole
-``signoff run`` on it; the top through its clock tree and global routing.
-The top's detailed routing did not finish.
+``signoff run`` on it; the top through routing and GDS, then a partial
+``signoff run``.
 
 .. image:: images/cor_cluster_routed_e.png
    :width: 45%
@@ -13,7 +13,7 @@ The top's detailed routing did not finish.
    :width: 45%
 
 The cluster's picture is its final DEF (cell outlines, M4 and up); the top's
-is the placed picture of run d, since the top has no routed database yet.
+is the placed picture of run d, and its routed picture is further down.
 
 Clock trees
 -----------
@@ -140,14 +140,44 @@ setup at -3.7 ps and TNS -10.4 ps in the scheduler's search, and hold at
 10,892 in the cluster, and 4,196 after its second. In its third pass, at
 2,831 violations and 70%, the kernel killed it for memory: it held 29.5 GB
 while the cluster's ECO trial and sign-off ran beside it on the 48 GB
-machine. The top therefore has no routed database, GDS or sign-off run in
-this record.
+machine. Rerun alone, it went 27,600, 4,196, 3,027, 142, 9, 6, 6 and 0 in
+eight passes and 92 minutes (peak 30.4 GB). The final stage's own extraction
+then gave setup -28.4 ps (the scheduler's search and the feeder's hold from
+the hub) and hold -9.5 ps.
+
+.. image:: images/stibnite_cor_routed_e.png
+   :width: 45%
+
+``signoff run`` on the top without drc, mutants, coverage, bench, gatesim,
+equiv and rtl (``--only``, out folder ``stibnite_cor_partial``), as far as it
+had come when this record was written::
+
+    OPEN  size         61738 cells (at most 45000), buffers and ties aside
+    FAIL  crossings    10 crossings with no [[crossing]] entry: u_ring_node.u_code_fifo.release_binary[3] (core_clk) to ...u_release_sync.stage1[3] (ring_clk) ...
+    FAIL  electrical   slew/func/SS: 192 pins over; worst u_code_feeder/_2949_/A 0.4403 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.028428 ns, 182 of 31684 endpoints miss
+                       hold/func/SS: -0.1258 ns (at least 0), u_cluster_0/ret_data[16] to u_spine/g_return[0].u_return/beat_data[16]$_DFF_P_/D; 142 of 31658 endpoints miss
+    FAIL  lvs          u_cluster_1 (cor_cluster) is not at its place in the GDS, u_cluster_2 ..., u_cluster_3 ...
+    PASS  placement, grid, design, structure, macros, parasitics, corners, power
+
+- The hold misses at the cluster outputs, up to 126 ps, come from the
+  latency mismatch above: the top was balanced to the globally routed
+  views' 367.6 ps, so the cluster's registers launch about 100 ps before the
+  top's capture registers.
+- In the final netlist the top bit of each FIFO's binary release count and
+  of its Gray copy were merged by synthesis, so the crossings no longer
+  start from the Gray registers that the ``[[crossing]]`` entries name. The
+  early run on the synthesized netlist passed.
+- The assembled GDS has the three mirrored cluster copies at the wrong
+  place: ``gds.py`` transforms them about their DEF location rather than
+  their outline, which the cluster alone, with no mirrored macro, did not
+  show.
 
 Not run or not measured
 -----------------------
 
-- The top's detailed routing, GDS, sign-off run, and the assembled GDS with
-  the four cluster placements.
+- The top's drc, gatesim, equiv, rtl, routing, ir and clocks checks, and a
+  whole sign-off run of the top.
 - Flat timing across both levels, the flat clock table, the cluster's budgets
   in four placements, DR-6, DR-7 and DR-8 at the top: ``make checks`` needs
   the top's sign-off outputs.

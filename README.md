@@ -15,8 +15,8 @@ placed four times.
 **State: RTL frozen at b97347d, not signed off.** The cluster is routed to
 GDS, and its first whole `signoff run` ends SIGNOFF OPEN with `rtl` and
 `electrical` open.
-The top has its clock tree and global routing; its detailed routing, GDS and
-sign-off have not finished. The open items are listed below and in
+The top is routed to GDS, and a partial `signoff run` found setup,
+hold, slew, crossing and LVS misses. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -29,8 +29,8 @@ measures it has not run.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +3.6 ps (SS, sign-off) | -3.7 ps at global route | open at the top |
-| Hold, SS and FF | 0 ps | +6.7 ps (FF, sign-off) | +4.1 ps at global route | open at the top |
+| Setup at 982.08 MHz | 0 ps | +3.6 ps (SS, sign-off) | -28.4 ps (SS, partial sign-off) | open at the top |
+| Hold, SS and FF | 0 ps | +6.7 ps (FF, sign-off) | -125.8 ps at the cluster outputs (partial sign-off) | open at the top |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL (commit d438119) | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (commit d438119) | open at the top, in `signoff/pending` |
@@ -44,17 +44,19 @@ measures it has not run.
 | Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.16% (2,705 buffers, `make checks-layout-counts`) | 5.46% at global route (8,967 buffers) | met in the cluster, open at the top |
 | Static IR drop | 0.6% (cluster), 2.4% (top) | 0.32% | not measured | met in the cluster |
 | Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 18 ps) | not measured | open at the top |
-| DRC, LVS, routing | clean | clean (11,121 markers of stock-block rules not judged) | not routed | open at the top |
+| DRC, LVS, routing | clean | clean (11,121 markers of stock-block rules not judged) | routed with no router violation; LVS fails on the mirrored cluster copies in the GDS; DRC not run | open at the top |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- The top's detailed routing went from 27,600 violations after its first
-  pass to 4,196 after its second, at 25 to 40 minutes a pass, and was killed
-  for memory (29.5 GB) in its third while other runs shared the machine. Its
-  GDS, the assembled GDS and its `signoff run` follow once it is routed.
+- The top routes in eight passes and 92 minutes (30.4 GB, so alone on the
+  machine). Its partial `signoff run` (run e) found setup -28.4 ps, hold
+  -125.8 ps at the cluster outputs, 192 slew misses, crossings that start
+  from merged FIFO registers, and mirrored cluster copies misplaced in the
+  assembled GDS; all stand in `signoff/pending`. Its drc, gatesim, equiv and
+  rtl checks have not run.
 - The cluster's sign-off misses (`rtl`, `electrical`) stand in
   `signoff/pending` with their figures. The `rtl` miss comes from flops that
   hold a constant bit (bit 0 of each wiped-off sample), which synthesis
