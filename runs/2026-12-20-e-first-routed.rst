@@ -158,6 +158,7 @@ had come when this record was written::
     FAIL  slack        setup/func/SS: -0.028428 ns, 182 of 31684 endpoints miss
                        hold/func/SS: -0.1258 ns (at least 0), u_cluster_0/ret_data[16] to u_spine/g_return[0].u_return/beat_data[16]$_DFF_P_/D; 142 of 31658 endpoints miss
     FAIL  lvs          u_cluster_1 (cor_cluster) is not at its place in the GDS, u_cluster_2 ..., u_cluster_3 ...
+    FAIL  ir           drop/VDD: 2.775 % (at most 2.4), 19.4 mV at u_cluster_0 (64.752, 55.104)
     PASS  placement, grid, design, structure, macros, parasitics, corners, power
 
 - The hold misses at the cluster outputs, up to 126 ps, come from the

@@ -42,7 +42,7 @@ measures it has not run.
 | Insertion delay | at most 600 ps, flat | 410 ps inside the cluster (SS) | not measured flat; top registers at 596 ps by the placement estimate | open |
 | Core skew, SRAM clock pins included | at most 100 ps, flat | 40 ps inside the cluster | not measured flat | open |
 | Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.16% (2,705 buffers, `make checks-layout-counts`) | 5.46% at global route (8,967 buffers) | met in the cluster, open at the top |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.32% | not measured | met in the cluster |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.32% | 2.78% at a cluster's supply pins (partial sign-off, bump feed) | met in the cluster, open at the top |
 | Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 18 ps) | not measured | open at the top |
 | DRC, LVS, routing | clean | clean (11,121 markers of stock-block rules not judged) | routed with no router violation; LVS fails on the mirrored cluster copies in the GDS; DRC not run | open at the top |
 
@@ -53,7 +53,8 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 - The top routes in eight passes and 92 minutes (30.4 GB, so alone on the
   machine). Its partial `signoff run` (run e) found setup -28.4 ps, hold
-  -125.8 ps at the cluster outputs, 192 slew misses, crossings that start
+  -125.8 ps at the cluster outputs, 192 slew misses, IR drop 2.78% against
+  2.4%, crossings that start
   from merged FIFO registers, and mirrored cluster copies misplaced in the
   assembled GDS; all stand in `signoff/pending`. Its drc, gatesim, equiv and
   rtl checks have not run.
