@@ -36,7 +36,7 @@ CHECKS_FLAT := $(CHECKS_RESULTS)/flat
 CHECKS_TIMING_SESSIONS := func_ss func_ff shift_ss shift_ff
 CHECKS_SESSIONS := $(sort $(CHECKS_TIMING_SESSIONS) $(addprefix func_,$(CHECKS_CLOCK_CORNERS)))
 checks_summaries = $(foreach session,$1,$(CHECKS_FLAT)/$(session)/summary.txt)
-checks_spef_name = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typical,$1)))
+checks_spef_name = $(patsubst ss,SS,$(patsubst ff,FF,$(patsubst tt,TT,$1)))
 checks_python = $(PYTHON) scripts/checks/$1.py --report $(CHECKS_RESULTS)/$1.rpt
 
 .PHONY: checks checks-netlists checks-flat-timing checks-clock-tree checks-cluster-budgets checks-sram-hold \
