@@ -174,14 +174,31 @@ had come when this record was written::
   their outline, which the cluster alone, with no mirrored macro, did not
   show.
 
+Own checks
+----------
+
+``make checks -j 4 CHECKS_TOP_OUT=build/signoff/stibnite_cor_partial`` on both
+final netlists and the sign-off SPEFs (every boundary net lacks the short
+wire inside the cluster pin)::
+
+    FAIL flat_timing: 29 misses; setup WNS -28.4 ps (func_ss), hold WNS -70.4 ps (func_ff)
+    FAIL clock_tree: 3 misses; insertion up to 659.8 ps, skew up to 150.6 ps
+    FAIL cluster_budgets: 1613 misses; 112 port groups in 4 sessions; cluster pins spread ss 0.8 ps, ff 0.7 ps
+    FAIL sram_hold: 126 misses; worst SRAM input hold slack -9.5 ps (func_ff, u_code_feeder/g_memory[2].u_sram.u_ram)
+    FAIL boundary_hold: 5 misses; worst boundary hold slack -3.3 ps (func_ff, u_cluster_1)
+    PASS layout_counts: hold buffers 4.16% (cluster), 5.46% (top); SLVT 0.56% flat; cluster utilization 57.1%
+    FAIL ir_shares: cannot run, no sign-off report build/signoff/stibnite_cor_partial/report.json
+
+The four cluster pins arrive within 1 ps of each other, but the latest
+sink, a sample buffer SRAM clock pin, is 659.8 ps from the clock pin. Each
+miss stands in signoff/pending.
+
 Not run or not measured
 -----------------------
 
 - The top's drc, gatesim, equiv, rtl, routing, ir and clocks checks, and a
   whole sign-off run of the top.
-- Flat timing across both levels, the flat clock table, the cluster's budgets
-  in four placements, DR-6, DR-7 and DR-8 at the top: ``make checks`` needs
-  the top's sign-off outputs.
+- DR-8's share check, which needs a whole top run's report.
 - The scan shift simulation on the routed cluster netlist.
 - The per-corner lines at the end of the flow's stage reports are wrong:
   the path search by scene returns a path of another group (5,090 ps of

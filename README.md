@@ -39,8 +39,8 @@ measures it has not run.
 | Cluster utilization | 53% at RTL freeze | 57.5% routed (54.5% placed) | | open |
 | Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268, flushed on the placed netlists | met |
 | SLVT share | at most 28% of cells | 0% | 1.3% after the clock tree | met so far |
-| Insertion delay | at most 600 ps, flat | 410 ps inside the cluster (SS) | not measured flat; top registers at 596 ps by the placement estimate | open |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 40 ps inside the cluster | not measured flat | open |
+| Insertion delay | at most 600 ps, flat | 410 ps inside the cluster (SS) | 659.8 ps flat at SS (`make checks`) | open |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 40 ps inside the cluster | 150.6 ps flat at SS (`make checks`) | open |
 | Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.16% (2,705 buffers, `make checks-layout-counts`) | 5.46% at global route (8,967 buffers) | met in the cluster, open at the top |
 | Static IR drop | 0.6% (cluster), 2.4% (top) | 0.32% | 2.78% at a cluster's supply pins (partial sign-off, bump feed) | met in the cluster, open at the top |
 | Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 18 ps) | not measured | open at the top |
@@ -66,9 +66,11 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   the port driver in sign-off), against 200 ps planned, and the top was
   balanced against the 367.6 ps of the globally routed views. The clock
   latency budget table in doc/integration.rst is not met as written.
-- The project's flat checks (`make checks`) need the top's sign-off outputs
-  and have not run on routed data. The scan shift simulation passes on the
-  routed cluster and the placed top, and the four-state run passes. Icarus cannot read eight RTL
+- The project's flat checks (`make checks`, run e) fail on flat timing
+  (setup -28.4 ps, hold -70.4 ps), insertion (659.8 ps) and skew (150.6 ps),
+  the cluster budgets, SRAM input hold (-9.5 ps) and boundary hold (-3.3 ps);
+  hold buffers and SLVT pass. The scan shift simulation passes on the routed
+  cluster and the placed top, and the four-state run passes. Icarus cannot read eight RTL
   files (a variable index into a packed array's outer dimension), so the
   four-state run simulates Yosys's elaboration of the RTL.
 - The top's size and the mutant survivors stand in `signoff/pending`.
