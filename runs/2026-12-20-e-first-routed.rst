@@ -161,6 +161,12 @@ had come when this record was written::
     FAIL  ir           drop/VDD: 2.775 % (at most 2.4), 19.4 mV at u_cluster_0 (64.752, 55.104)
     PASS  placement, grid, design, structure, macros, parasitics, corners, power
 
+The partial run ended ``SIGNOFF FAIL stibnite_cor (not signed off): 14
+passed; failed: crossings, ir, lvs, slack, electrical, goals; open: size,
+levels``. Its clocks check passed (16 of 16), ``goals`` failed only because
+the bench was left out of this run, and ``levels`` is open with the cluster's
+OPEN verdict. Power came to 179.7 mW.
+
 - The hold misses at the cluster outputs, up to 126 ps, come from the
   latency mismatch above: the top was balanced to the globally routed
   views' 367.6 ps, so the cluster's registers launch about 100 ps before the
