@@ -110,7 +110,12 @@ module cor_engine_correlator (
   end
 
   // WIPED SAMPLES
+  // Each wiped sample is the sum of an odd and an even term (one of the two products is doubled),
+  // so bit 0 is always 1: only bits 4 to 1 are registered. A register for bit 0 would be a
+  // constant that synthesis removes, and the netlist would lose its partner in the RTL.
   logic        pipe_clk;
+  logic [3:0][4:1] held_i_upper;
+  logic [3:0][4:1] held_q_upper;
   logic [3:0][4:0] held_i;
   logic [3:0][4:0] held_q;
   logic [11:0]     held_replica;
@@ -123,9 +128,18 @@ module cor_engine_correlator (
   );
 
   always_ff @(posedge pipe_clk) begin
-    held_i <= wiped_i;
-    held_q <= wiped_q;
+    for (int k = 0; k < 4; k++) begin
+      held_i_upper[k] <= wiped_i[k][4:1];
+      held_q_upper[k] <= wiped_q[k][4:1];
+    end
     held_replica <= replica;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      held_i[k] = {held_i_upper[k], 1'b1};
+      held_q[k] = {held_q_upper[k], 1'b1};
+    end
   end
 
   // TAP SUMS OF FOUR SAMPLES
