@@ -14,10 +14,10 @@ BUILD := build
 LEVELS := cor_cluster stibnite_cor
 STAGES := synth floorplan pdn scan global_place detail_place cts global_route route
 # The top is placed against the placed cluster's views and built from the clock tree on against
-# its globally routed views, so that it need not wait for the cluster's detailed routing. Sign-off
-# and the flat checks read the final views. All three share the placed cluster's abstract.
+# its final views, as sign-off and the flat checks read them. The globally routed views put the
+# cluster's tree 100 ps slower than extraction did (run e), and a top balanced to them missed hold
+# at the cluster outputs. All views share the placed cluster's abstract.
 PLACED_VIEWS := $(BUILD)/cor_cluster/views_placed
-ROUTED_VIEWS := $(BUILD)/cor_cluster/views_global_route
 CLUSTER_VIEWS := $(BUILD)/cor_cluster/views
 LIB_DIR := $(BUILD)/lib
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -38,7 +38,7 @@ $(STAGES): %: $(BUILD)/$(LEVEL)/%.odb
 place: detail_place
 final: $(BUILD)/$(LEVEL)/final.odb
 gds: $(BUILD)/$(LEVEL)/final.gds
-views: $(CLUSTER_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/cor_cluster.lef $(PLACED_VIEWS)/cor_cluster.lef
+views: $(CLUSTER_VIEWS)/cor_cluster.lef $(PLACED_VIEWS)/cor_cluster.lef
 image: $(BUILD)/$(LEVEL)/placed.png
 routed_image: $(BUILD)/$(LEVEL)/routed.png
 flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/placed.png $(BUILD)/$(level)/routed.png) views
@@ -89,7 +89,6 @@ flow_env = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NUM_THREADS=$(NUM_THREADS) SDC_FILE=co
 run_openroad = $(call flow_env,$1,$4) openroad -no_init -exit flow/$2.tcl > $(BUILD)/$1/$3.log 2>&1 \
     || { tail -n 30 $(BUILD)/$1/$3.log; exit 1; }
 cluster_views_for = $(if $(filter stibnite_cor,$1),$(PLACED_VIEWS)/cor_cluster.lef)
-routed_views_for = $(if $(filter stibnite_cor,$1),$(ROUTED_VIEWS)/cor_cluster.lef)
 final_views_for = $(if $(filter stibnite_cor,$1),$(CLUSTER_VIEWS)/cor_cluster.lef)
 cluster_gds_for = $(if $(filter stibnite_cor,$1),$(BUILD)/cor_cluster/final.gds)
 
@@ -115,18 +114,18 @@ $(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.hash $(BUILD)/%/scan.odb
 $(BUILD)/%/detail_place.odb: $(BUILD)/%/detail_place.hash $(BUILD)/%/global_place.odb
 	$(call run_openroad,$*,detail_place,detail_place)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash $(BUILD)/%/detail_place.odb $$(call routed_views_for,$$*)
-	$(call run_openroad,$*,cts,cts,$(ROUTED_VIEWS))
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash $(BUILD)/%/detail_place.odb $$(call final_views_for,$$*)
+	$(call run_openroad,$*,cts,cts,$(CLUSTER_VIEWS))
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash $(BUILD)/%/cts.odb
-	$(call run_openroad,$*,global_route,global_route,$(ROUTED_VIEWS))
+	$(call run_openroad,$*,global_route,global_route,$(CLUSTER_VIEWS))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.hash $(BUILD)/%/global_route.odb
-	$(call run_openroad,$*,detail_route,route,$(ROUTED_VIEWS))
+	$(call run_openroad,$*,detail_route,route,$(CLUSTER_VIEWS))
 
 # FINAL DATABASE AND GDS
 $(BUILD)/%/final.odb: $(BUILD)/%/final.hash $(BUILD)/%/route.odb
-	$(call run_openroad,$*,finish,final,$(ROUTED_VIEWS))
+	$(call run_openroad,$*,finish,final,$(CLUSTER_VIEWS))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/gds.hash $$(call cluster_gds_for,$$*)
 	GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -151,17 +150,12 @@ $(PLACED_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/deta
 	$(call cluster_views,$(PLACED_VIEWS),detail_place)
 	touch $@
 
-$(ROUTED_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/global_route.odb $(PLACED_VIEWS)/cor_cluster.lef
-	$(call cluster_views,$(ROUTED_VIEWS),global_route)
-	cmp -s $(PLACED_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/cor_cluster.lef || cp -p $(PLACED_VIEWS)/cor_cluster.lef $(ROUTED_VIEWS)/
-	touch $@
-
 $(CLUSTER_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/final.odb $(PLACED_VIEWS)/cor_cluster.lef
 	$(call cluster_views,$(CLUSTER_VIEWS),final)
 	cmp -s $(PLACED_VIEWS)/cor_cluster.lef $(CLUSTER_VIEWS)/cor_cluster.lef || cp -p $(PLACED_VIEWS)/cor_cluster.lef $(CLUSTER_VIEWS)/
 	touch $@
 
-$(foreach views,$(PLACED_VIEWS) $(ROUTED_VIEWS) $(CLUSTER_VIEWS),$(views)/cor_cluster.lef): %/cor_cluster.lef: %/stamp ;
+$(foreach views,$(PLACED_VIEWS) $(CLUSTER_VIEWS),$(views)/cor_cluster.lef): %/cor_cluster.lef: %/stamp ;
 
 # PICTURES
 $(BUILD)/%/placed.png: $(BUILD)/%/detail_place.odb $(BUILD)/%/image.hash

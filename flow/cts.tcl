@@ -44,7 +44,7 @@ set_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $place_max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $place_max_utilization
 detailed_placement

@@ -9,7 +9,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/conges
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt

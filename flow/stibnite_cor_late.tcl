@@ -2,6 +2,13 @@
 # The band and the hub sit near 80% after placement, so later repairs may fill further.
 set place_max_utilization 92
 
+# DESIGN RULES
+# Repair aims this far (percent) inside the slew and capacitance limits: extracted wires read
+# slower than the estimates, and run e ended with pins up to 10% (cluster) and 38% (top) over
+# the 320 ps slew limit at SS.
+set repair_slew_margin 20
+set repair_cap_margin 10
+
 # CLOCK TREE
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
