@@ -119,13 +119,15 @@ set pdn_m7_width 0.544
 set pdn_m7_spacing 0.096
 set pdn_m7_pitch 10.8
 set pdn_m7_offset 1.0
+# M8 and M9 carry no signals, so their straps stand at half the old pitch: with 21.6 um, the
+# top dropped 2.78% at a cluster's supply pins against its 2.4% share (run e).
 set pdn_m8_width 1.6
 set pdn_m8_spacing 0.4
-set pdn_m8_pitch 21.6
+set pdn_m8_pitch 10.8
 set pdn_m8_offset 2.0
 set pdn_m9_width 1.6
 set pdn_m9_spacing 0.4
-set pdn_m9_pitch 21.6
+set pdn_m9_pitch 10.8
 set pdn_m9_offset 2.0
 set pdn_band_m8_offset [expr {$pdn_m8_offset + $pdn_m8_pitch / 2 \
     + ceil(($band_y - $core_margin - $pdn_m8_offset - $pdn_m8_pitch / 2) / $pdn_m8_pitch) * $pdn_m8_pitch}]
