@@ -120,9 +120,13 @@ proc write_late_report {stage {path_count 20}} {
     foreach corner {ss ff} {
         set line "corner $corner:"
         foreach {check delay} {setup max hold min} {
+            # One path comes back for each group: the worst of them is the corner's.
             set slack inf
             foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-                set slack [format %.1f [get_property $path_end slack]]
+                set slack [expr {min($slack, [get_property $path_end slack])}]
+            }
+            if {$slack ne "inf"} {
+                set slack [format %.1f $slack]
             }
             append line " $check wns $slack ps"
         }

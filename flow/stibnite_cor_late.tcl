@@ -19,7 +19,7 @@ set cts_trim_window_ps 15
 set cts_trim_buffer BUFx4_ASAP7_75t_L
 set cts_sram_advance_ps 35
 set cts_sram_buffer BUFx8_ASAP7_75t_L
-set cts_setup_margin 0
+set cts_setup_margin 10
 set cts_hold_margin 5
 
 # CLUSTER TRUNK
@@ -37,7 +37,9 @@ set trunk_rounds 40
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
-set route_setup_margin 0
+# Run e met setup by -3.7 ps at global route and missed by 28.4 ps at sign-off, on the
+# scheduler's search, so repair keeps a margin here.
+set route_setup_margin 20
 set route_hold_margin 5
 
 # FILL
