@@ -292,8 +292,9 @@ bumps, not at one point per bump.
 
 For the top's IR-drop runs we take each rail's bumps 50 um apart in both
 directions, the VSS grid offset from the VDD grid by 25 um in x, each bump
-with a 16 um pad on the nearest M9 strap of its rail, feeding it at three
-points 6 um apart. ``scripts/bump_sources.py`` writes these points into the
+with a 16 um pad over the M9 straps of its rail. The pad feeds each strap of
+its rail whose centre lies under it, or the nearest one where none does, at
+three points 6 um apart. ``scripts/bump_sources.py`` writes these points into the
 top's sign-off configuration from the database. The cluster is fed over all
 its M5 straps, which the top joins from M6.
 

@@ -3,7 +3,8 @@
 Usage: openroad -python -exit scripts/bump_sources.py DATABASE
 
 Each rail has bumps 50 um apart in both directions, the VSS grid offset by half a pitch in x.
-A bump's 16 um pad sits on the nearest M9 strap of its rail and feeds it at three points.
+A bump's 16 um pad feeds each M9 strap of its rail whose centre lies under it, or the nearest
+one if none does, at three points along the strap.
 """
 import sys
 
@@ -36,11 +37,14 @@ for rail, offset in (("VDD", 0.0), ("VSS", PITCH / 2)):
         x = PITCH / 2 + offset
         while x < width:
             under = [s for s in straps if s[1] + PAD / 2 <= y <= s[3] - PAD / 2]
-            if under:
-                strap = min(under, key=lambda s: abs((s[0] + s[2]) / 2 - x))
-                centre = (strap[0] + strap[2]) / 2
-                if abs(centre - x) <= PITCH / 2:
-                    points += [(centre, y + dy) for dy in (-PAD * 3 / 8, 0.0, PAD * 3 / 8)]
+            centres = sorted({(s[0] + s[2]) / 2 for s in under})
+            fed = [c for c in centres if abs(c - x) <= PAD / 2]
+            if not fed and centres:
+                nearest = min(centres, key=lambda c: abs(c - x))
+                if abs(nearest - x) <= PITCH / 2:
+                    fed = [nearest]
+            for centre in fed:
+                points += [(centre, y + dy) for dy in (-PAD * 3 / 8, 0.0, PAD * 3 / 8)]
             x += PITCH
         y += PITCH
     body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
