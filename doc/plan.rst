@@ -283,3 +283,10 @@ routed runs of both levels (run e in runs/) and the review table called for no
 further RTL change that could be made without reworking the scheduler. A later
 RTL change needs a reason from a report, a review or a failing test, and the
 top's size is such a reason.
+
+Changes after the freeze:
+
+- Commit f821937: the correlator registers bits 4 to 1 of each wiped sample and
+  takes bit 0 as 1, which it always is. Reason: run e's sign-off ``rtl`` check,
+  where synthesis had removed those constant flops and 54 registers' next
+  states no longer matched the RTL. The six testbench runs pass on it.
