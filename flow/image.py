@@ -2,7 +2,7 @@ import os
 import pya
 
 def_file = os.environ["IMAGE_DEF"]
-lef_files = os.environ["IMAGE_LEFS"].split()
+lef_files = [os.path.abspath(name) for name in os.environ["IMAGE_LEFS"].split()]  # the reader looks for relative paths in the DEF's folder
 png_file = os.environ["IMAGE_PNG"]
 width = int(os.environ.get("IMAGE_WIDTH", "900"))
 

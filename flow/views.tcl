@@ -33,8 +33,49 @@ set channel [open $views_dir/cor_cluster_latency_$corner.txt w]
 puts $channel [format %.1f [mean_clock_arrival core_clk]]
 close $channel
 
+# The placed database's obstructions stop at the core, but the router later uses the margins
+# round it, and the top then routed over the cluster's wires there (run e's LVS shorts). Every
+# metal layer's obstruction therefore covers the whole die; the pins at the edge stay reachable,
+# as they did inside the old obstruction.
+proc cover_die_with_obstructions {lef} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [format "RECT  %.3f %.3f %.3f %.3f ;" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set result {}
+    set in_obstruction 0
+    set metal 0
+    set covered 0
+    foreach line $lines {
+        set word [lindex $line 0]
+        if {$word eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && $word eq "END"} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && $word eq "LAYER"} {
+            set metal [regexp {^M[0-9]+$} [lindex $line 1]]
+            if {$metal} {
+                lappend result $line "     $box"
+                incr covered
+                continue
+            }
+        } elseif {$in_obstruction && $metal && $word eq "RECT"} {
+            continue
+        }
+        lappend result $line
+    }
+    if {$covered == 0} {
+        error "views: no metal obstruction in $lef"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $result \n]
+    close $channel
+}
+
 # The abstract comes from the placed database alone. Repair adds SLVT cells later, whose implant
 # layers would change the obstructions of an abstract that the top's database already holds.
 if {$corner eq "ss" && $source eq "detail_place"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/cor_cluster.lef
+    cover_die_with_obstructions $views_dir/cor_cluster.lef
 }
