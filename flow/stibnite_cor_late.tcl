@@ -32,7 +32,7 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_step 120.0
 set trunk_pin_offset 4.0
-set trunk_tolerance_ps 6
+set trunk_tolerance_ps 12                ;# half a delay buffer's step
 set trunk_rounds 40
 
 # GLOBAL ROUTE
@@ -129,6 +129,10 @@ proc build_block_trunk {pins} {
         puts [format "trunk: %d hub and %d root delay buffers, cluster pins at %.1f ps, target %.1f ps (top registers %.1f, cluster %.1f)" \
             $hub_delays $root_delays $arrival $target $top_mean $cluster_latency]
         if {abs($arrival - $target) <= $trunk_tolerance_ps} break
+        # A step that crosses the target stops the loop, since the next would cross it back.
+        set late [expr {$arrival > $target}]
+        if {$round > 0 && $late != $was_late} break
+        set was_late $late
         if {$arrival < $target} {
             incr hub_delays
             set delayed [add_trunk_buffer $trunk_delay_buffer clock_trunk_delay_$hub_delays $hub_input $x1 $y1]
