@@ -251,8 +251,9 @@ in this order:
 * The built tree is trimmed. The builder balances gated branches coarsely, so
   in rounds we take the registers' median arrival at SS, drop a delay buffer
   above an ungated leaf whose registers arrive more than 15 ps late, and put a
-  ``BUFx4`` ahead of every leaf net whose registers arrive more than 15 ps
-  early.
+  buffer ahead of every leaf net whose registers arrive more than 15 ps
+  early: a ``BUFx4`` at the top, a ``BUFx8`` in the cluster, where a ``BUFx4``
+  on a gated leaf of 25 fF broke the clock slew limit at TT.
 * Each SRAM clock pin joins the ungated net that arrives closest to the
   registers' median less 35 ps, with nearness as a tie-breaker. The SRAM pins
   thus lead their interface registers without delay cells on the data side.
@@ -260,9 +261,11 @@ in this order:
   built. A trunk of ``BUFx12`` cells, one every 40 um, climbs the spine from
   the clock pin to the hub, where one buffer drives the four cluster pins over
   equal wires. The trunk's target arrival at those pins is the top registers'
-  mean less the cluster's own mean latency, which the routed cluster's views
-  give. Delay buffers are added at the hub while the pins are early, or ahead
-  of the top's own tree while they are late.
+  mean less the cluster's own mean latency, which the final cluster views
+  give (the globally routed views overstated it by 100 ps in run e). Delay
+  buffers are added at the hub while the pins are early, or ahead of the top's
+  own tree while they are late, until the pins are within 12 ps of the target,
+  half a delay buffer's step, or a step crosses it.
 
 Setup and hold are repaired after these steps, with the constraints read again
 so that the port budgets count from the built tree.
