@@ -258,7 +258,7 @@ in this order:
   registers' median less 35 ps, with nearness as a tie-breaker. The SRAM pins
   thus lead their interface registers without delay cells on the data side.
 * At the top, the cluster clock pins are also taken off before the tree is
-  built. A trunk of ``BUFx12`` cells, one every 40 um, climbs the spine from
+  built. A trunk of ``BUFx12`` cells, one every 120 um, climbs the spine from
   the clock pin to the hub, where one buffer drives the four cluster pins over
   equal wires. The trunk's target arrival at those pins is the top registers'
   mean less the cluster's own mean latency, which the final cluster views
