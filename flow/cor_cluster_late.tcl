@@ -2,7 +2,7 @@
 # Repair aims this far (percent) inside the slew and capacitance limits: extracted wires read
 # slower than the estimates, and run e ended with pins up to 10% (cluster) and 38% (top) over
 # the 320 ps slew limit at SS.
-set repair_slew_margin 30                ;# 20 left a scan input at 324.9 ps after extraction (run f)
+set repair_slew_margin 20
 set repair_cap_margin 10
 
 # CLOCK TREE
@@ -12,7 +12,7 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_trim_rounds 8
 set cts_trim_window_ps 15
-set cts_trim_buffer BUFx8_ASAP7_75t_L     ;# a BUFx4 on a gated leaf of 25 fF gave 99.6 ps of clock slew at TT (run f)
+set cts_trim_buffer BUFx4_ASAP7_75t_L
 set cts_sram_advance_ps 35
 set cts_sram_buffer BUFx8_ASAP7_75t_L
 set cts_setup_margin 0
