@@ -251,9 +251,9 @@ in this order:
 * The built tree is trimmed. The builder balances gated branches coarsely, so
   in rounds we take the registers' median arrival at SS, drop a delay buffer
   above an ungated leaf whose registers arrive more than 15 ps late, and put a
-  buffer ahead of every leaf net whose registers arrive more than 15 ps
-  early: a ``BUFx4`` at the top, a ``BUFx8`` in the cluster, where a ``BUFx4``
-  on a gated leaf of 25 fF broke the clock slew limit at TT.
+  ``BUFx4`` ahead of every leaf net whose registers arrive more than 15 ps
+  early. On a gated leaf of 25 fF in the cluster such a ``BUFx4`` broke the
+  clock slew limit at TT (run f).
 * Each SRAM clock pin joins the ungated net that arrives closest to the
   registers' median less 35 ps, with nearness as a tie-breaker. The SRAM pins
   thus lead their interface registers without delay cells on the data side.
