@@ -109,3 +109,14 @@ of SS and FF.
      - not routed
      - 80,471
      - 11,979.8
+   * - `f <2026-12-21-f-second-routed.rst>`_
+     - f08d623
+     - cor_cluster
+     - sign-off on the routed database
+     - +19.6
+     - 0
+     - +5.8
+     - 0
+     - clean
+     - 35,675
+     - 4,808.3

@@ -1,0 +1,75 @@
+Run f: the second routed pass of both levels
+============================================
+
+``make NUM_THREADS=8`` on both levels, with the changes that run e's sign-off
+called for: the correlator's constant bit no longer registered, repair keeping
+a slew and capacitance margin, the top's M8 and M9 straps at half the pitch,
+the top's tree balanced against the cluster's final views, the crossing entry
+for the merged Gray registers, and the GDS assembly reading the cluster's LEF
+by absolute path. The cluster was built at commit f08d623's flow; the top's
+clock tree and later stages add the trunk's stop rule of commit 05aa678.
+Commit 12218da builds both.
+
+.. image:: images/cor_cluster_routed_f.png
+   :width: 45%
+
+The picture is the cluster's final DEF (cell outlines, M4 and up).
+
+Cluster
+-------
+
+After the tree the cluster held 35,277 cells at 57.8% of its core with setup
+at +9.9 ps and hold at +7.2 ps (FF). Global routing had no overflow and left
+35,675 cells, setup +10.7 ps and hold +7.9 ps. Detailed routing went 12,101,
+2,133, 1,901, 279, 103, 51, 23, 11, 7, 7, 6, 6 and 0 violations in 13 passes
+and 101 minutes, sharing the machine with the top's placement and an ECO
+trial (peak 13.7 GB). The final stage's own extraction gave setup +5.9 ps and
+hold +5.8 ps, and the views put the cluster's mean register arrival 275.4 ps
+after its pin at SS (160.7 ps at FF).
+
+``signoff run signoff/cor_cluster.toml --record``::
+
+    SIGNOFF FAIL cor_cluster (not signed off): 24 passed; failed: rtl, clocks; open: electrical
+    setup_slack_ns=0.019646 hold_slack_ns=0.005821 power_mw=25.449 ir_drop_pct=0.339
+    clock_latency_ns=0.408 clock_skew_ns=0.055 port_skew_ns=0.016 clock_slew_ps=99.6
+    drc_violations=0 mutants 26 of 30, control 15 of 20; lines 100%, branches 99.6%
+
+- ``rtl`` passed 7 of its 8 items; the eighth failed because the
+  ``cor_cluster:rtl`` row in signoff/pending no longer had a miss under it.
+  The row is gone.
+- ``clocks``: one clock pin, ``g_engine[0].u_engine/u_nco/rate_3[1]``, at
+  99.6 ps of slew at TT against 60 ps. Its leaf is a gated net of eight
+  registers, 21 fF of wire and 25 fF in all, driven by a ``BUFx4`` that the
+  skew trim put ahead of it.
+- ``electrical``: one pin over the 320 ps slew limit at SS, a scan input at
+  324.9 ps, against 11 pins in run e. Repair had kept a 20% margin on the
+  estimated wires.
+- ``lvs``, ``drc``, ``equiv``, ``gatesim``, ``coverage``, ``bench``,
+  ``crossings``, ``ir`` and ``mutants`` pass.
+
+A second pass of the cluster with a ``BUFx8`` as trim buffer and a 30% slew
+margin ended global route with setup at +0.3 ps and one hold miss of -13.4 ps
+at FF on an SRAM's write data: that SRAM's own clock buffer now hung on an
+upper tree net, 90.8 ps from it at FF over a long wire, and hold repair left
+the endpoint. That pass was stopped in detailed routing, and the flow keeps
+the first pass's settings.
+
+``make scan-sim SCAN_SIM_LEVELS=cor_cluster`` flushed 20 of 20 chains on the
+routed netlist (64 s), and ``make xprop`` passed (1,409 core cycles).
+
+Top
+---
+
+The trunk reached the cluster pins at 221.6 ps by the placement estimate,
+48 ps later than the top registers' mean (449.1 ps) less the cluster's 275.4
+ps. Two delay buffers ahead of the top's own tree brought the registers to
+506.8 ps and the target to 231.4 ps, 9.8 ps from the pins, within half a
+delay buffer's step. The first try of this run, with a 6 ps tolerance,
+alternated hub and root delay buffers eight times and ended with the top's
+registers at 573.7 ps; it was stopped before global route.
+
+After the tree the top held 79,474 cells (17,732 buffers, 7,551 of them for
+hold) at 79.7% of its core, with setup at +1.8 ps and hold at +2.4 ps (FF).
+Global routing had no overflow (M2 31.5%, M3 39.5%, M4 21.5%, M5 18.7%, M6
+8.3%, M7 1.9%) and, with its 20 ps setup margin, left setup at +16.1 ps and
+hold at +4.1 ps with 81,510 cells and no slew or capacitance miss.
