@@ -488,7 +488,9 @@ def test_layout_counts_fail_without_a_database(tmp_path):
 def signoff_report(path, figure, early=False):
     path.write_text(json.dumps({
         "early": early, "not_run": [],
-        "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": figure, "ir_drop_mv": figure * 7},
+        "checks": {"ir": {"status": "pass",
+                          "figures": {"ir_drop_pct": {"value": figure, "recorded": False, "scale": None},
+                                      "ir_drop_mv": {"value": figure * 7, "recorded": False, "scale": None}},
                           "items": [{"name": "VDD", "status": "pass", "text": f"{figure}%"}]}}}))
     return path
 

@@ -25,7 +25,10 @@ def signoff_ir(path):
         raise CannotRun(f"{path}: the ir check did not run")
     if ir.get("status") not in ("pass", "fail"):
         raise CannotRun(f"{path}: the ir check ended '{ir.get('status')}'")
+    # Sign-off gives each figure of a check as a record with its value.
     figure = ir.get("figures", {}).get("ir_drop_pct")
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if not isinstance(figure, (int, float)):
         raise CannotRun(f"{path}: the ir check gives no ir_drop_pct")
     return ir, float(figure)
