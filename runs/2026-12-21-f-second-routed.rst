@@ -73,3 +73,66 @@ hold) at 79.7% of its core, with setup at +1.8 ps and hold at +2.4 ps (FF).
 Global routing had no overflow (M2 31.5%, M3 39.5%, M4 21.5%, M5 18.7%, M6
 8.3%, M7 1.9%) and, with its 20 ps setup margin, left setup at +16.1 ps and
 hold at +4.1 ps with 81,510 cells and no slew or capacitance miss.
+
+Detailed routing went 27,569, 4,382, 3,497, 176, 3 and 0 violations in six
+passes and 99 minutes, alone on the machine but for light jobs (peak 30.9
+GB). The final stage's own extraction gave setup -12.1 ps (TNS -82.2 ps) at
+SS and hold -9.3 ps at FF (TNS -38.4 ps), with 42 pins over the slew limit,
+the worst at 395.2 ps in the code feeder and the spine; run e's final stage
+had given setup -28.4 ps. The top's cts, global_route, route and finish
+stages and its GDS were run with the Makefile's recipe lines by hand: the
+second cluster pass had left the cluster's stage files newer than its final
+views, so make would have rebuilt the cluster first.
+
+.. image:: images/stibnite_cor_routed_f.png
+   :width: 45%
+
+``signoff run`` on the top with placement, grid, design, structure, macros,
+parasitics, corners, power, slack, electrical, clocks, crossings, lvs, ir,
+routing, size, bench and levels (``--only``, out folder
+``stibnite_cor_partial``; drc, gatesim, equiv, rtl, mutants and coverage were
+left out for time)::
+
+    SIGNOFF FAIL stibnite_cor (not signed off): 11 passed; failed: ir, lvs, levels; open: size, crossings, slack, electrical
+    OPEN  slack        setup/func/SS: -0.012103 ns, u_scheduler/job_select[3] to u_scheduler/g_search[1].u_search/last_class[85]; 15 of 31684 endpoints miss
+                       hold/func/FF: -0.013219 ns, scan_in[35] to u_spine/g_return[0].u_return/beat_data[19]/SI; 26 of 31658 endpoints miss
+    OPEN  electrical   slew/func/SS: 8 pins over; worst u_code_feeder/_3643_/B2 0.3952 ns (at most 0.32); 33 at FF; one pin at 30.6 fF (at most 23.04)
+    PASS  clocks       16 of 16 items passed
+    PASS  placement, grid, design, structure, bench, macros, parasitics, corners, power, routing
+
+- ``ir``, ``lvs`` and ``crossings`` failed only on their pending rows, which
+  had no miss left under them and are gone. IR drop is 2.04% on VDD (14.3 mV
+  at u_cluster_1's supply) and 1.85% on VSS against 2.4%, with the straps on
+  M8 and M9 at half the pitch and 345 bump feed points; run e had 2.78%.
+  LVS passed with the four cluster copies in place. The crossing entries for
+  the write pointers still named the Gray registers, which synthesis had
+  renamed; with the entries as now committed, ``--only crossings`` passed.
+- ``levels`` fails because the cluster's own run failed.
+- Setup misses by 12.1 ps on 15 endpoints in the scheduler's search, against
+  28.4 ps on 182 in run e; hold misses by up to 13.2 ps at FF on 26 endpoints
+  behind scan inputs, against 125.8 ps on 142 at the cluster outputs.
+- Power came to 179.8 mW; the clock figures were 483 ps of latency with the
+  port driver, 76 ps of skew, 31 ps of port skew and 45 ps of clock slew.
+
+Own checks
+----------
+
+``make checks -j 3 CHECKS_TOP_OUT=build/signoff/stibnite_cor_partial`` on both
+final netlists and the sign-off SPEFs, then ``make checks-ir-shares`` once the
+top's report was written::
+
+    FAIL flat_timing: 29 misses; setup WNS -12.1 ps (func_ss), hold WNS -33.3 ps (func_ss)
+    PASS clock_tree: insertion up to 575.8 ps, skew up to 90.2 ps
+    FAIL cluster_budgets: 1491 misses; 112 port groups in 4 sessions; cluster pins spread ss 3.4 ps, ff 3.4 ps
+    FAIL sram_hold: 51 misses; worst SRAM input hold slack -3.7 ps (func_ff, u_scheduler/u_table.u_ram)
+    FAIL boundary_hold: 59 misses; worst boundary hold slack -33.3 ps (func_ss, u_cluster_0)
+    PASS layout_counts: hold buffers 4.52% (cluster), 5.69% (top); SLVT 0.69% flat; cluster utilization 57.6%
+    PASS ir_shares: top plus cluster 2.378% of 3.0%
+
+The flat hold misses are all at the clusters' scan inputs, up to 33.3 ps at
+SS in func and 11.8 ps in shift, which the top's sign-off on the cluster's
+views does not see. Why the views and the flat netlist differ by that much
+at those pins has not been traced; the views' hold arcs there are the first
+thing to compare. The ir_shares check had read sign-off's figure records as
+missing figures; it was fixed and its tests now use that form. Each miss
+stands in signoff/pending.

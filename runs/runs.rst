@@ -120,3 +120,14 @@ of SS and FF.
      - clean
      - 35,675
      - 4,808.3
+   * - `f <2026-12-21-f-second-routed.rst>`_
+     - 05aa678
+     - stibnite_cor
+     - partial sign-off on the routed database
+     - -12.1
+     - -82.2
+     - -13.2
+     - 0
+     - router clean; drc not run
+     - 81,510
+     - 12,127.1
