@@ -10,69 +10,77 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed cluster](runs/images/cor_cluster_routed_e.png)
+![routed cluster](runs/images/cor_cluster_routed_f.png)
 
-**State: RTL frozen at b97347d, not signed off.** The cluster is routed to
-GDS, and its first whole `signoff run` ends SIGNOFF OPEN with `rtl` and
-`electrical` open.
-The top is routed to GDS, and a partial `signoff run` found setup,
-hold, slew, crossing and LVS misses. The open items are listed below and in
-`signoff/pending`.
+**State: RTL frozen at b97347d, with one later change for a sign-off
+report (f821937, doc/plan.rst), not signed off.** The cluster is routed to
+GDS, and its `signoff run` of run f ends SIGNOFF FAIL on one clock pin's slew
+(`clocks`) and one scan input's slew (`electrical`); everything else passes.
+The top is routed to GDS, and a partial `signoff run` of run f passes
+LVS, IR drop, crossings and clocks, and misses setup by 12.1 ps, hold by
+13.2 ps and the slew limit on 8 pins.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
-Cluster figures are from run e's `signoff run` (commit fd8ae32): extracted
-wires, clocks propagated, 5% derates and the limits' uncertainty. Top
-figures are from run e's global route (commit fd8ae32, estimated wires) or
-earlier runs where named. "Not measured" means the stage or check that
-measures it has not run.
+Cluster figures are from run f's `signoff run` (flow of commit f08d623):
+extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
+Top figures are from run f (a partial `signoff run` at commit 05aa678's flow, without drc, gatesim,
+equiv, rtl, mutants and coverage, and `make checks`) or earlier runs where named. "Not
+measured" means the stage or check that measures it has not run.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +3.6 ps (SS, sign-off) | -28.4 ps (SS, partial sign-off) | open at the top |
-| Hold, SS and FF | 0 ps | +6.7 ps (FF, sign-off) | -125.8 ps at the cluster outputs (partial sign-off) | open at the top |
-| Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL (commit d438119) | met |
+| Setup at 982.08 MHz | 0 ps | +19.6 ps (SS, sign-off) | -12.1 ps on 15 endpoints (SS, partial sign-off) | open at the top |
+| Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | -13.2 ps at FF behind scan inputs (partial sign-off); -33.3 ps flat at the clusters' scan inputs (`make checks`) | open at the top |
+| Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL (commit f821937) | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (commit d438119) | open at the top, in `signoff/pending` |
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% (commit 389f653) | met |
-| Cells at synthesis | 1.5 x planned | 32,274 (limit 46,000) | 67,359 (limit 45,000) | open at the top |
-| Cluster utilization | 53% at RTL freeze | 57.5% routed (54.5% placed) | | open |
+| Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
+| Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
 | Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268, flushed on the placed netlists | met |
-| SLVT share | at most 28% of cells | 0% | 1.3% after the clock tree | met so far |
-| Insertion delay | at most 600 ps, flat | 410 ps inside the cluster (SS) | 659.8 ps flat at SS (`make checks`) | open |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 40 ps inside the cluster | 150.6 ps flat at SS (`make checks`) | open |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.16% (2,705 buffers, `make checks-layout-counts`) | 5.46% at global route (8,967 buffers) | met in the cluster, open at the top |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.32% | 2.78% at a cluster's supply pins (partial sign-off, bump feed) | met in the cluster, open at the top |
-| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 18 ps) | not measured | open at the top |
-| DRC, LVS, routing | clean | clean (11,121 markers of stock-block rules not judged) | routed with no router violation; LVS fails on the mirrored cluster copies in the GDS; DRC not run | open at the top |
+| SLVT share | at most 28% of cells | 0% | 0.69% of cells flat (`make checks`) | met |
+| Insertion delay | at most 600 ps, flat | 408 ps inside the cluster (SS, with the port driver) | 575.8 ps flat at SS (`make checks`) | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 55 ps inside the cluster | 90.2 ps flat at SS (`make checks`) | met |
+| Clock slew | 60 ps at TT (limits) | 99.6 ps on one pin | 45 ps | open in the cluster |
+| Signal slew | 320 ps at SS (limits) | 324.9 ps on one pin | 8 pins at SS, worst 395.2 ps; one pin over the capacitance limit | open |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.52% (`make checks-layout-counts`) | 5.69% | met |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (partial sign-off, bump feed) | met; both levels 2.378% of 3% (`make checks-ir-shares`) |
+| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,491 flat misses over the four placements (`make checks`) | open |
+| DRC, LVS, routing | clean | clean (11,872 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC not run | open at the top (DRC not run) |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- The top routes in eight passes and 92 minutes (30.4 GB, so alone on the
-  machine). Its partial `signoff run` (run e) found setup -28.4 ps, hold
-  -125.8 ps at the cluster outputs, 192 slew misses, IR drop 2.78% against
-  2.4%, crossings that start
-  from merged FIFO registers, and mirrored cluster copies misplaced in the
-  assembled GDS; all stand in `signoff/pending`. Its drc, gatesim, equiv and
-  rtl checks have not run.
-- The cluster's sign-off misses (`rtl`, `electrical`) stand in
-  `signoff/pending` with their figures. The `rtl` miss comes from flops that
-  hold a constant bit (bit 0 of each wiped-off sample), which synthesis
-  removes; an ECO stage for the slew misses is not in the flow yet.
-- The cluster's tree is 266 ps from its pin by its final views (410 ps with
-  the port driver in sign-off), against 200 ps planned, and the top was
-  balanced against the 367.6 ps of the globally routed views. The clock
-  latency budget table in doc/integration.rst is not met as written.
-- The project's flat checks (`make checks`, run e) fail on flat timing
-  (setup -28.4 ps, hold -70.4 ps), insertion (659.8 ps) and skew (150.6 ps),
-  the cluster budgets, SRAM input hold (-9.5 ps) and boundary hold (-3.3 ps);
-  hold buffers and SLVT pass. The scan shift simulation passes on the routed
-  cluster and the placed top, and the four-state run passes. Icarus cannot read eight RTL
-  files (a variable index into a packed array's outer dimension), so the
-  four-state run simulates Yosys's elaboration of the RTL.
+- Top (run f, partial sign-off): setup misses by 12.1 ps on 15 endpoints in
+  the scheduler's search, hold by 13.2 ps at FF on 26 endpoints behind scan
+  inputs, and the slew limit on 8 pins at SS (33 at FF), with one pin over
+  the capacitance limit. Its drc, gatesim, equiv, rtl, mutants and coverage
+  checks have not run on this layout. Detailed routing takes six to eight
+  passes and 92 to 99 minutes at 31 GB, so it runs alone on the machine.
+- Cluster (run f): one clock pin at 99.6 ps of slew at TT against 60 ps,
+  behind a `BUFx4` skew-trim buffer on a gated leaf of 25 fF, and one scan
+  input at 324.9 ps against the 320 ps slew limit. A pass with `BUFx8` trim
+  buffers and a larger slew margin moved an SRAM clock onto a long branch
+  and was stopped. An ECO stage on the routed database, the intended fix
+  for such single pins, is not in the flow: a trial needed a whole-block
+  router sweep of about 75 minutes on four threads, and stopped once on a pin
+  without an access point.
+- The project's flat checks (`make checks`, run f) fail on flat hold at the
+  clusters' scan inputs (up to -33.3 ps at SS, which the top's sign-off on the
+  cluster's views does not see), setup (-12.1 ps), the cluster budgets (1,491
+  misses), SRAM input hold (-3.7 ps) and boundary hold. Insertion (575.8 ps),
+  skew (90.2 ps), hold buffers, SLVT and the IR shares pass. The scan shift
+  simulation passes on the routed cluster, and the four-state run passes.
+  Icarus cannot read eight RTL files (a variable index into a packed array's
+  outer dimension), so the four-state run simulates Yosys's elaboration of
+  the RTL.
+- The cluster's tree is 275 ps from its pin by its final views (408 ps with
+  the port driver in sign-off), against 200 ps planned, so the clock latency
+  budget table in doc/integration.rst is not met as written.
 - The top's size and the mutant survivors stand in `signoff/pending`.
 
 ## Layout of the repository
