@@ -136,3 +136,7 @@ at those pins has not been traced; the views' hold arcs there are the first
 thing to compare. The ir_shares check had read sign-off's figure records as
 missing figures; it was fixed and its tests now use that form. Each miss
 stands in signoff/pending.
+
+``make scan-sim-stibnite_cor`` on the top's final database with the routed
+cluster netlist in its four copies flushed 136 of 136 chains from the top's
+scan ports (376 s).

@@ -39,7 +39,7 @@ measured" means the stage or check that measures it has not run.
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% (commit 389f653) | met |
 | Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
-| Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268, flushed on the placed netlists | met |
+| Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run f) | met |
 | SLVT share | at most 28% of cells | 0% | 0.69% of cells flat (`make checks`) | met |
 | Insertion delay | at most 600 ps, flat | 408 ps inside the cluster (SS, with the port driver) | 575.8 ps flat at SS (`make checks`) | met |
 | Core skew, SRAM clock pins included | at most 100 ps, flat | 55 ps inside the cluster | 90.2 ps flat at SS (`make checks`) | met |
@@ -74,7 +74,8 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   cluster's views does not see), setup (-12.1 ps), the cluster budgets (1,491
   misses), SRAM input hold (-3.7 ps) and boundary hold. Insertion (575.8 ps),
   skew (90.2 ps), hold buffers, SLVT and the IR shares pass. The scan shift
-  simulation passes on the routed cluster, and the four-state run passes.
+  simulation passes on the routed netlists of both levels, and the four-state
+  run passes.
   Icarus cannot read eight RTL files (a variable index into a packed array's
   outer dimension), so the four-state run simulates Yosys's elaboration of
   the RTL.
