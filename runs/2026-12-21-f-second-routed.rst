@@ -140,3 +140,8 @@ stands in signoff/pending.
 ``make scan-sim-stibnite_cor`` on the top's final database with the routed
 cluster netlist in its four copies flushed 136 of 136 chains from the top's
 scan ports (376 s).
+
+``signoff run --only drc`` on the top (out folder ``stibnite_cor_drc``, 1,445
+s) passed: no wire, via, pin or cell of the database missing from the GDS, and
+no violation of the deck's 258 rules on the 238 of 1,190 windows that it drew;
+153,435 markers in 19 rules that stock blocks break too are not judged.
