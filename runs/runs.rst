@@ -128,6 +128,6 @@ of SS and FF.
      - -82.2
      - -13.2
      - 0
-     - router clean; drc not run
+     - clean (drc and lvs in their own runs)
      - 81,510
      - 12,127.1
