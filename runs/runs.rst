@@ -128,6 +128,6 @@ of SS and FF.
      - -82.2
      - -13.2
      - 0
-     - clean (drc and lvs in their own runs)
+     - clean (lvs in the partial run, drc in its own)
      - 81,510
      - 12,127.1
