@@ -4,12 +4,17 @@ set views_dir $::env(CLUSTER_VIEWS)
 
 # The views come from the cluster in one corner, with its own SDC minus the clock driver: from
 # the placed database with ideal clocks, the globally routed one with estimated wires, or the
-# final one with extracted wires.
+# final one with the final stage's extraction. Extraction alone leaves the timer without wires,
+# so the SPEF is read back, and before the constraints, whose port budgets count from the clock
+# arrival.
 set source $::env(VIEW_SOURCE)
 set_thread_count $num_threads
 read_db $build_dir/$source.odb
 read_timing $corner
 set ::clock_tree_built [expr {$source ne "detail_place"}]
+if {$source eq "final"} {
+    read_spef $build_dir/final.spef
+}
 set_flow_constraints
 switch $source {
     detail_place {
@@ -19,12 +24,14 @@ switch $source {
         set_propagated_clock [all_clocks]
         estimate_parasitics -global_routing
     }
-    default {
+    final {
         set_propagated_clock [all_clocks]
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    }
+    default {
+        error "views: unknown source $source"
     }
 }
+report_parasitic_annotation
 
 write_timing_model -library_name cor_cluster_$corner -cell_name cor_cluster $views_dir/cor_cluster_$corner.lib
 

@@ -78,8 +78,7 @@ def session_tables(name):
         port_registers.append(["hub", f"{copy}/smp_data[0]", "hub_reg/CLK"])
     port_registers.append(["top", "result_valid", "result_reg/CLK"])
     srams = [f"u_sram_{sram}" for sram in range(9)] + [f"{copy}/u_bank_{bank}" for copy in COPIES for bank in range(4)]
-    annotation = ["Found 0 unannotated drivers.", "Found 2 partially unannotated drivers.",
-                  " hub_buffer/Y", "  u_cluster_0/input_buffer/A", " u_cluster_1/output_buffer/Y", "  return_reg_1/D"]
+    annotation = ["Found 0 unannotated drivers.", "Found 0 partially unannotated drivers."]
     return {
         "annotation": annotation,
         "summary": {"mode": mode, "corner": corner, "clocks": "propagated", "parasitics": "spef",
@@ -153,6 +152,13 @@ def test_flat_timing_fails_on_a_net_cut_inside_a_level(tmp_path):
         if name == "func_ss":
             tables["annotation"] += [" sample_reg/QN", "  hub_buffer/A"]
     fails(judge("flat_timing", write_sessions(tmp_path / "flat", change)), "on the net of sample_reg/QN")
+
+
+def test_flat_timing_fails_on_a_net_cut_at_a_cluster_pin(tmp_path):
+    def change(name, tables):
+        if name == "func_ff":
+            tables["annotation"] += [" hub_buffer/Y", "  u_cluster_0/input_buffer/A"]
+    fails(judge("flat_timing", write_sessions(tmp_path / "flat", change)), "func_ff: 1 nets across a cluster boundary")
 
 
 def test_flat_timing_fails_on_unclocked_registers(tmp_path):
@@ -431,6 +437,82 @@ def test_flat_session_tables_and_a_late_cluster_clock(small_kit):
     assert result.returncode == 0, result.stdout + result.stderr
     fails(run_check("boundary_hold", "--sessions", sessions, "--report", report, "--allow-estimate"),
           "func_ss u_cluster_1/smp_valid")
+
+
+# Parasitics of the sample net across the boundary: a short top half to each copy's pin, and an
+# inner half of 5 kohm and 10 fF from the pin to the input buffer, about 50 ps of wire.
+SPEF_HEAD = """*SPEF "ieee 1481-1999"
+*DESIGN "{design}"
+*DATE ""
+*VENDOR ""
+*PROGRAM ""
+*VERSION ""
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+"""
+
+TOP_SPEF = SPEF_HEAD.format(design="stibnite_cor") + """*D_NET hub_out 0.005
+*CONN
+*I hub_buffer:Y O
+""" + "".join(f"*I u_cluster_{copy}:smp_valid I\n" for copy in range(4)) + """*CAP
+1 hub_out:1 0.001
+*RES
+1 hub_buffer:Y hub_out:1 10
+""" + "".join(f"{copy + 2} hub_out:1 u_cluster_{copy}:smp_valid 10\n" for copy in range(4)) + """*END
+"""
+
+CLUSTER_SPEF = SPEF_HEAD.format(design="cor_cluster") + """*D_NET smp_valid 0.01
+*CONN
+*P smp_valid I
+*I input_buffer:A I
+*CAP
+1 smp_valid:1 0.01
+*RES
+1 smp_valid smp_valid:1 2500
+2 smp_valid:1 input_buffer:A 2500
+*END
+"""
+
+
+def port_row(session, copy, port):
+    for line in (session / "cluster_ports.tsv").read_text().splitlines()[1:]:
+        row = line.split("\t")
+        if row[0] == copy and row[1] == port:
+            return row
+    raise AssertionError(f"no row for {copy}/{port}")
+
+
+def test_flat_session_keeps_both_halves_of_a_boundary_net(small_kit):
+    (small_kit / "top.spef").write_text(TOP_SPEF)
+    (small_kit / "cluster.spef").write_text(CLUSTER_SPEF)
+    result = flat_session(small_kit, "func", small_kit / "flat.sdc", CHECKS_TOP_SPEF=str(small_kit / "top.spef"),
+                          CHECKS_CLUSTER_SPEF=str(small_kit / "cluster.spef"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    session = small_kit / "flat/func_ss"
+    assert "Found 0 partially unannotated drivers." in (session / "annotation.rpt").read_text()
+
+    # Clock to QN and the hub buffer give 57 ps early, and the inner half adds about 26 more.
+    for copy in COPIES:
+        arrival_min = float(port_row(session, copy, "smp_valid")[5])
+        assert arrival_min > 75, arrival_min
+
+
+def test_flat_session_fails_on_a_boundary_net_without_its_inner_half(small_kit):
+    (small_kit / "top.spef").write_text(TOP_SPEF)
+    inner_only = CLUSTER_SPEF.replace("smp_valid", "bank_feed").replace("input_buffer:A", "bank_delay_b:A")
+    (small_kit / "cluster.spef").write_text(inner_only.replace("*P bank_feed I", "*I bank_delay_a:Y O"))
+    result = flat_session(small_kit, "func", small_kit / "flat.sdc", CHECKS_TOP_SPEF=str(small_kit / "top.spef"),
+                          CHECKS_CLUSTER_SPEF=str(small_kit / "cluster.spef"))
+    assert result.returncode != 0
+    assert "nets lack parasitics at some loads, first hub_buffer/Y" in result.stdout
+    assert not (small_kit / "flat/func_ss/summary.txt").exists()
 
 
 # LAYOUT COUNTS

@@ -162,8 +162,11 @@ proc run_session {} {
     }
 
     # PARASITICS AND CONSTRAINTS
-    # The SDC's port references are chosen from the clock arrivals, so the SPEF comes first. The
-    # SDC's set_load then leaves the top's output nets mistimed until their SPEF is read again.
+    # The SDC's port references are chosen from the clock arrivals, so the SPEF comes first. Each
+    # copy's SPEF adds the inner half of every boundary net to the network that the top's SPEF made
+    # for it, so the top's file is read once, before the copies. Read again, it would rebuild those
+    # nets from the top's half alone. The SDC sets its loads before it asks for an arrival, so the
+    # reduced nets already include them.
     if {$top_spef ne "none"} {
         read_spef $top_spef
         foreach copy $copies {
@@ -176,9 +179,6 @@ proc run_session {} {
     read_sdc $sdc_file
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
-    }
-    if {$top_spef ne "none"} {
-        read_spef $top_spef
     }
 
     # SHIFT CLOCK GATES
@@ -211,20 +211,54 @@ proc run_session {} {
     set nets [llength [get_nets -hierarchical *]]
     set annotation [expr {$top_spef eq "none" ? "none" : "spef"}]
     set unannotated none
+    set unloaded 0
     if {$top_spef ne "none"} {
         sta::redirect_string_begin
         report_parasitic_annotation -report_unannotated
         set text [sta::redirect_string_end]
-        set out [open $out_dir/annotation.rpt w]
-        puts $out $text
-        close $out
-        set counts [regexp -all -inline {Found (\d+) } $text]
-        if {![llength $counts]} {
+        if {![regexp {Found \d+ unannotated} $text] || ![regexp {Found \d+ partially} $text]} {
             error "the parasitic annotation report could not be read"
         }
-        set unannotated 0
-        foreach {match count} $counts {
-            incr unannotated $count
+
+        # Unloaded outputs have no wire, so extraction writes no net for them. They are counted
+        # apart and left out of the report.
+        set missing {}
+        set partial {}
+        set section ""
+        foreach line [split $text \n] {
+            if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+                set section [expr {$partially eq "" ? "missing" : "partial"}]
+            } elseif {[regexp {^ (\S.*)$} $line -> driver] && $section eq "missing"} {
+                set pin [get_pins -quiet $driver]
+                if {[llength $pin] && [llength [get_fanout -from $pin -flat -pin_levels 1]] <= 1} {
+                    incr unloaded
+                } else {
+                    lappend missing $driver
+                }
+            } elseif {[regexp {^ (\S.*)$} $line -> driver] && $section eq "partial"} {
+                lappend partial $driver
+            } elseif {[regexp {^  (\S.*)$} $line -> load] && $section eq "partial"} {
+                lappend partial " $load"
+            }
+        }
+        set out [open $out_dir/annotation.rpt w]
+        puts $out "Found [llength $missing] unannotated drivers."
+        foreach driver $missing {
+            puts $out " $driver"
+        }
+        set partial_drivers [llength [lsearch -all -not -glob $partial " *"]]
+        puts $out "Found $partial_drivers partially unannotated drivers."
+        foreach line $partial {
+            puts $out " $line"
+        }
+        close $out
+        set unannotated [expr {[llength $missing] + $partial_drivers}]
+
+        # A net that crosses a cluster pin is whole only when both halves were read into one
+        # network. Any load left out means the stitching failed, and slack would be judged on the
+        # top's half alone.
+        if {$partial_drivers} {
+            error "$partial_drivers nets lack parasitics at some loads, first [lindex $partial 0]; see $out_dir/annotation.rpt"
         }
     }
 
@@ -390,7 +424,8 @@ proc run_session {} {
     foreach {key value} [list mode $mode corner $corner clocks $clocks parasitics $annotation \
                              top_netlist $top_netlist cluster_netlist $cluster_netlist top_spef $top_spef \
                              cluster_spef $cluster_spef nets $nets unannotated_drivers $unannotated \
-                             unclocked_registers $unclocked setup_wns $setup_wns setup_tns $setup_tns \
+                             unloaded_drivers $unloaded unclocked_registers $unclocked \
+                             setup_wns $setup_wns setup_tns $setup_tns \
                              setup_failing $setup_failing hold_wns $hold_wns hold_tns $hold_tns \
                              hold_failing $hold_failing complete 1] {
         puts $out "$key $value"

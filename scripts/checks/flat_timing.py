@@ -72,8 +72,8 @@ def body(arguments):
                 if len(missing) + len(inside) > 10:
                     report.problem(f"{name}: {len(missing) + len(inside)} such nets in all")
                 if boundary:
-                    report.line(f"note: {name}: {boundary} nets across a cluster boundary lack the wire between "
-                                "the cluster pin and the cells just inside it, which neither SPEF gives the other")
+                    report.problem(f"{name}: {boundary} nets across a cluster boundary lack the wire on one side "
+                                   "of the cluster pin")
             rows.append([name,
                          fmt(figures["setup_wns"]) if setup else "-",
                          fmt(figures["setup_tns"]) if setup else "-",
