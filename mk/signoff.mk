@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-cluster signoff-top
 
 signoff: signoff-top
-	$(MAKE) checks scan-sim xprop
+	$(MAKE) checks scan-sim xprop mutant-traces
 	@echo "signoff: both levels judged, own checks passed"
 
 signoff-cluster: $(BUILD)/cor_cluster/final.gds views
