@@ -262,7 +262,9 @@ in this order:
   the clock pin to the hub, where one buffer drives the four cluster pins over
   equal wires. The trunk's target arrival at those pins is the top registers'
   mean less the cluster's own mean latency, which the final cluster views
-  give (the globally routed views overstated it by 100 ps in run e). Delay
+  give. Until run g those views were written without the extracted wires
+  and gave 275.4 ps at SS where the wires give 352.6 ps, so run f's trunk
+  was balanced 77 ps short. Delay
   buffers are added at the hub while the pins are early, or ahead of the top's
   own tree while they are late, until the pins are within 12 ps of the target,
   half a delay buffer's step, or a step crosses it.

@@ -98,6 +98,14 @@ pins 233.6 ps after the top's clock pin by the placement estimate, against
 the 250 ps above, so the cluster's registers land near 500 ps, and the top's
 own tree is delayed to meet them.
 
+Those views, and run f's, were written from the final database without its
+extracted wires. Read with them, the cluster's registers sit 352.6 ps after
+its pin at SS and 213.6 ps at FF, not 275.4 and 160.7 ps, and the views' hold
+constraints at the scan inputs grow by about 90 ps at SS. Run f's top was
+balanced to the shorter figure, so by the corrected flat check its cluster
+registers land about 53 ps after the top's at SS, and the top's tree must be
+built again against the corrected views to close the split.
+
 Top ports
 ---------
 
