@@ -42,6 +42,15 @@ set route_adjustment 0.25
 set route_setup_margin 20
 set route_hold_margin 5
 
+# ECO
+# Sign-off judges clock slew at TT against 60 ps; clock leaves read about 1.45 times their TT slew
+# at SS.
+set eco_clock_slew_ps 80
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 5
+
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                 DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

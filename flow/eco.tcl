@@ -1,0 +1,256 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late.tcl]
+open_late_stage route
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extraction runs in a session of its own, since it drops the router's patches from the database
+# in hand. Its result is read for each corner, because a session with two corners otherwise
+# annotates only the first.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+proc read_extracted {stage} {
+    global build_dir extract_script
+    set log $build_dir/${stage}_extract.log
+    if {[catch {exec env EXTRACT_STAGE=$stage openroad -no_init -exit $extract_script > $log 2>@1}]} {
+        error "eco: extraction of $stage.odb failed, see $log"
+    }
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/$stage.spef
+    }
+}
+
+proc timing_summary {} {
+    set lines {}
+    foreach corner {ss ff} {
+        set line "corner $corner:"
+        foreach {check delay} {setup max hold min} {
+            set slack inf
+            foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+                set slack [expr {min($slack, [get_property $path_end slack])}]
+            }
+            if {$slack ne "inf"} {
+                set slack [format %.1f $slack]
+            }
+            append line " $check wns $slack ps"
+        }
+        lappend lines $line
+    }
+    lappend lines [format "slew violations %d, capacitance violations %d, worst clock slew %.1f ps at SS" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [worst_clock_slew]]
+    return $lines
+}
+
+proc worst_clock_slew {} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+read_extracted route
+set summary_before [timing_summary]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_before_drv.rpt
+
+# SNAPSHOT
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+# CLOCK LEAVES
+# Repair leaves clock nets alone. A leaf whose sinks are over the slew target at SS keeps its
+# driver for the sinks near it, and a copy of the driver beside the outlying ones takes those,
+# so that the long wire to them leaves the leaf.
+proc iterm_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_clock_leaves {slew_target_ps} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $slew_target_ps} {
+            dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    set split 0
+    foreach name [dict keys $leaves] {
+        set net [$block findNet $name]
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            puts "eco: clock leaf $name has no buffer driver and is left as it is"
+            continue
+        }
+        lassign [iterm_center $driver] driver_x driver_y
+        set distances {}
+        foreach iterm $sinks {
+            lassign [iterm_center $iterm] x y
+            lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }
+        set median [lindex [lsort -integer $distances] [expr {[llength $distances] / 2}]]
+        set reach [expr {max(2 * $median, 10 * [$block getDbUnitsPerMicron])}]
+        set outliers {}
+        foreach iterm $sinks distance $distances {
+            if {$distance > $reach} {
+                lappend outliers $iterm
+            }
+        }
+        if {[llength $outliers] == 0 || [llength $outliers] == [llength $sinks]} {
+            puts "eco: clock leaf $name has no outlying sink and is left as it is"
+            continue
+        }
+
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        set x 0
+        set y 0
+        foreach iterm $outliers {
+            lassign [iterm_center $iterm] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set count [llength $outliers]
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+        $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $copy setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block ${name}_split]
+        $leaf setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $leaf
+        foreach iterm $outliers {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        puts "eco: clock leaf $name: $count of [llength $sinks] sinks moved to [$copy getName]"
+        incr split
+    }
+    return $split
+}
+
+set clock_leaves_split [split_clock_leaves $eco_clock_slew_ps]
+
+# REPAIR
+# Extracted wires leave less doubt than the estimates of the earlier stages, so the slew and
+# capacitance margins are smaller here. A net that the repair changes has no parasitics until
+# the next extraction, and part of the margin covers its new wire.
+set_routing_layers -clock M2-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $place_max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+
+# ROUTES
+# Incremental global routing gives the changed nets new guides and keeps the others'. The router
+# does not keep a routed database's wires apart from its own: in a trial that kept the unchanged
+# nets' wires, every pass swept the whole block and each retry doubled the M1 and M2 spacing
+# violations. So every signal net loses its wires here and is routed again on its guides.
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {!([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+        incr changed
+    }
+}
+set changes "$added cells added, $resized resized, $removed removed, $clock_leaves_split clock leaves split, $changed nets changed"
+puts "eco: $changes"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+}
+puts "eco: wires of $unrouted nets removed"
+
+# DETAILED ROUTE
+set drc_report $build_dir/eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+if {![file exists $drc_report]} {
+    error "eco: the router wrote no violation report"
+}
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+    error "eco: $violations routing violations remain, see $drc_report"
+}
+check_antennas -report_file $build_dir/eco_antennas.rpt
+
+# RESULTS
+# The database is written before its own extraction, which is read back for the report.
+write_db $build_dir/eco.odb
+read_extracted eco
+write_late_report eco 20
+
+set report [open $build_dir/eco.rpt a]
+puts $report "eco: $changes"
+puts $report "eco: all $unrouted routed signal nets routed again on their guides, routing violations $violations"
+puts $report "before the eco, on route.spef:"
+foreach line $summary_before {
+    puts $report "  $line"
+}
+puts $report "after the eco, on eco.spef:"
+foreach line [timing_summary] {
+    puts $report "  $line"
+}
+close $report
