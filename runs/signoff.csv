@@ -1,14 +1,14 @@
 name,figure,value
 cor_cluster,bench_requests_per_ms,2868.8
-cor_cluster,cell_area_um2,4808.25
+cor_cluster,cell_area_um2,4808.89
 cor_cluster,core_area_um2,13213.9
 cor_cluster,die_area_um2,13716.9
 cor_cluster,excepted_endpoints,0
 cor_cluster,exceptions,1
-cor_cluster,hold_slack_ns,0.005821
+cor_cluster,hold_slack_ns,0.005802
 cor_cluster,period_ns,1.01825
-cor_cluster,power_mw,25.4486
-cor_cluster,setup_slack_ns,0.019646
+cor_cluster,power_mw,25.4505
+cor_cluster,setup_slack_ns,0.019676
 cor_cluster,synth_cells,31960
 cor_cluster,timed_endpoints,18524
-cor_cluster,wire_length_um,208576
+cor_cluster,wire_length_um,208213
