@@ -131,3 +131,14 @@ of SS and FF.
      - clean (lvs in the partial run, drc in its own)
      - 81,510
      - 12,127.1
+   * - `g <2026-12-21-g-eco.rst>`_
+     - 7edd69b
+     - cor_cluster
+     - sign-off after the ECO stage
+     - +19.7
+     - 0
+     - +5.8
+     - 0
+     - clean
+     - 35,683
+     - 4,808.9

@@ -10,20 +10,18 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed cluster](runs/images/cor_cluster_routed_f.png)
+![routed cluster](runs/images/cor_cluster_routed_g.png)
 
 **State: RTL frozen at b97347d, with one later change for a sign-off
-report (f821937, doc/plan.rst), not signed off.** The cluster is routed to
-GDS, and its `signoff run` of run f ends SIGNOFF FAIL on one clock pin's slew
-(`clocks`) and one scan input's slew (`electrical`); everything else passes.
-The top is routed to GDS, and partial `signoff run`s of run f pass DRC,
-LVS, IR drop, crossings and clocks, and misses setup by 12.1 ps, hold by
-13.2 ps and the slew limit on 8 pins.
+report (f821937, doc/plan.rst). The cluster signs off: its `signoff run` of
+run g ends SIGNOFF PASS.** The top is routed to GDS; partial `signoff run`s
+of run f pass DRC, LVS, IR drop, crossings and clocks, and miss setup by
+12.1 ps, hold by 13.2 ps and the slew limit on 8 pins.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
-Cluster figures are from run f's `signoff run` (flow of commit f08d623):
+Cluster figures are from run g's `signoff run` (run f's layout through the ECO stage of commit 7edd69b):
 extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
 Top figures are from run f (a partial `signoff run` at commit 05aa678's flow, without drc, gatesim,
 equiv, rtl, mutants and coverage, and `make checks`) or earlier runs where named. "Not
@@ -31,20 +29,20 @@ measured" means the stage or check that measures it has not run.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +19.6 ps (SS, sign-off) | -12.1 ps on 15 endpoints (SS, partial sign-off) | open at the top |
+| Setup at 982.08 MHz | 0 ps | +19.7 ps (SS, sign-off) | -12.1 ps on 15 endpoints (SS, partial sign-off) | open at the top |
 | Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | -13.2 ps at FF behind scan inputs (partial sign-off); -33.3 ps flat at the clusters' scan inputs (`make checks`) | open at the top |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL (commit f821937) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (commit d438119) | open at the top, in `signoff/pending` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (`--only mutants`, commit 7edd69b's RTL); the five survivors leave every top output trace unchanged (`make mutant-traces`) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% (commit 389f653) | met |
 | Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
 | Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run f) | met |
 | SLVT share | at most 28% of cells | 0% | 0.69% of cells flat (`make checks`) | met |
-| Insertion delay | at most 600 ps, flat | 408 ps inside the cluster (SS, with the port driver) | 575.8 ps flat at SS (`make checks`) | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 55 ps inside the cluster | 90.2 ps flat at SS (`make checks`) | met |
-| Clock slew | 60 ps at TT (limits) | 99.6 ps on one pin | 45 ps | open in the cluster |
-| Signal slew | 320 ps at SS (limits) | 324.9 ps on one pin | 8 pins at SS, worst 395.2 ps; one pin over the capacitance limit | open |
+| Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 575.8 ps flat at SS (`make checks`) | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 90.2 ps flat at SS (`make checks`) | met |
+| Clock slew | 60 ps at TT (limits) | 49.9 ps | 45 ps | met |
+| Signal slew | 320 ps at SS (limits) | 280.7 ps | 8 pins at SS, worst 395.2 ps; one pin over the capacitance limit | open |
 | Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.52% (`make checks-layout-counts`) | 5.69% | met |
 | Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (partial sign-off, bump feed) | met; both levels 2.378% of 3% (`make checks-ir-shares`) |
 | Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,491 flat misses over the four placements (`make checks`) | open |
@@ -61,14 +59,9 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   the capacitance limit. DRC passes in its own run (`--only drc`); gatesim,
   equiv, rtl, mutants and coverage have not run on this layout. Detailed routing takes six to eight
   passes and 92 to 99 minutes at 31 GB, so it runs alone on the machine.
-- Cluster (run f): one clock pin at 99.6 ps of slew at TT against 60 ps,
-  behind a `BUFx4` skew-trim buffer on a gated leaf of 25 fF, and one scan
-  input at 324.9 ps against the 320 ps slew limit. A pass with `BUFx8` trim
-  buffers and a larger slew margin moved an SRAM clock onto a long branch
-  and was stopped. An ECO stage on the routed database, the intended fix
-  for such single pins, is not in the flow: a trial needed a whole-block
-  router sweep of about 75 minutes on four threads, and stopped once on a pin
-  without an access point.
+- Cluster: none in its own sign-off (run g). The ECO stage that mended its
+  last clock-slew and slew pins routes every signal net again on its guides,
+  which took 1 h 53 min at eight threads.
 - The project's flat checks (`make checks`, run f) fail on flat hold at the
   clusters' scan inputs (up to -33.3 ps at SS, which the top's sign-off on the
   cluster's views does not see), setup (-12.1 ps), the cluster budgets (1,491
@@ -79,9 +72,11 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   Icarus cannot read eight RTL files (a variable index into a packed array's
   outer dimension), so the four-state run simulates Yosys's elaboration of
   the RTL.
-- The cluster's tree is 275 ps from its pin by its final views (408 ps with
-  the port driver in sign-off), against 200 ps planned, so the clock latency
-  budget table in doc/integration.rst is not met as written.
+- The cluster's tree is 352 ps from its pin by its final views at SS (407 ps
+  with the port driver in sign-off), against 200 ps planned, so the clock
+  latency budget table in doc/integration.rst is not met as written. Run f's
+  views lacked the extracted wires and gave 275 ps, so run f's top tree was
+  balanced 77 ps short; it has to be built again against the corrected views.
 - The top's size and the mutant survivors stand in `signoff/pending`.
 
 ## Layout of the repository
