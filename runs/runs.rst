@@ -142,3 +142,14 @@ of SS and FF.
      - clean
      - 35,683
      - 4,808.9
+   * - `g <2026-12-21-g-eco.rst>`_
+     - 7edd69b
+     - stibnite_cor
+     - sign-off after the ECO stage
+     - -7.6
+     - -38.1
+     - -2.2
+     - 0
+     - clean
+     - 81,784
+     - 12,147.6

@@ -14,61 +14,64 @@ placed four times.
 
 **State: RTL frozen at b97347d, with one later change for a sign-off
 report (f821937, doc/plan.rst). The cluster signs off: its `signoff run` of
-run g ends SIGNOFF PASS.** The top is routed to GDS; partial `signoff run`s
-of run f pass DRC, LVS, IR drop, crossings and clocks, and miss setup by
-12.1 ps, hold by 13.2 ps and the slew limit on 8 pins.
+run g ends SIGNOFF PASS.** The top is routed to GDS, and its whole `signoff
+run` of run g (after the ECO stage) misses setup by 7.6 ps on 7 endpoints,
+hold by 2.2 ps on one endpoint per corner, and the slew limit on 4 pins at SS
+and 37 at FF; the size and mutant rows stay open.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 Cluster figures are from run g's `signoff run` (run f's layout through the ECO stage of commit 7edd69b):
 extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
-Top figures are from run f (a partial `signoff run` at commit 05aa678's flow, without drc, gatesim,
-equiv, rtl, mutants and coverage, and `make checks`) or earlier runs where named. "Not
-measured" means the stage or check that measures it has not run.
+Top figures are from run g's whole `signoff run` (run f's layout at commit 05aa678's flow
+through the ECO stage of 7edd69b, against the corrected cluster views) and `make checks` on it, or
+earlier runs where named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +19.7 ps (SS, sign-off) | -12.1 ps on 15 endpoints (SS, partial sign-off) | open at the top |
-| Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | -13.2 ps at FF behind scan inputs (partial sign-off); -33.3 ps flat at the clusters' scan inputs (`make checks`) | open at the top |
+| Setup at 982.08 MHz | 0 ps | +19.7 ps (SS, sign-off) | -7.6 ps on 7 endpoints (SS, sign-off) | open at the top |
+| Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | -2.0 ps at SS and -2.2 ps at FF, one endpoint each, behind scan inputs (sign-off) | open at the top |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL (commit f821937) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (`--only mutants`, commit 7edd69b's RTL); the five survivors leave every top output trace unchanged (`make mutant-traces`) | open at the top, in `signoff/pending` as a tool row |
-| Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% (commit 389f653) | met |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL and both netlists (gatesim, run g) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (sign-off, run g); the five survivors leave every top output trace unchanged (`make mutant-traces`) | open at the top, in `signoff/pending` as a tool row |
+| Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run g) | met |
 | Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
 | Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run f) | met |
-| SLVT share | at most 28% of cells | 0% | 0.69% of cells flat (`make checks`) | met |
-| Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 575.8 ps flat at SS (`make checks`) | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 90.2 ps flat at SS (`make checks`) | met |
-| Clock slew | 60 ps at TT (limits) | 49.9 ps | 45 ps | met |
-| Signal slew | 320 ps at SS (limits) | 280.7 ps | 8 pins at SS, worst 395.2 ps; one pin over the capacitance limit | open |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.52% (`make checks-layout-counts`) | 5.69% | met |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (partial sign-off, bump feed) | met; both levels 2.378% of 3% (`make checks-ir-shares`) |
-| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,491 flat misses over the four placements (`make checks`) | open |
-| DRC, LVS, routing | clean | clean (11,872 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (`--only drc`, run f; 153,435 markers of stock-block rules not judged) | met |
+| SLVT share | at most 28% of cells | 0% | 0.70% of cells flat (`make checks`, run g) | met |
+| Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 599.5 ps flat at SS (`make checks`, run g) | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 112.1 ps flat at SS (`make checks`, run g): the top's tree was balanced to views without wires | open at the top |
+| Clock slew | 60 ps at TT (limits) | 49.9 ps | met in sign-off (run g) | met |
+| Signal slew | 320 ps at SS (limits) | 280.7 ps | 4 pins at SS (worst 336.6 ps), 37 at FF (330.8 ps) (sign-off, run g) | open at the top |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g) | 5.83% | met |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (sign-off, run g, bump feed) | met; both levels 2.378% of 3% (`make checks`, run g) |
+| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,395 flat misses over the four placements (`make checks`, run g) | open |
+| DRC, LVS, routing | clean | clean (11,872 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run g; 153,684 markers of stock-block rules not judged) | met |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- Top (run f, partial sign-off): setup misses by 12.1 ps on 15 endpoints in
-  the scheduler's search, hold by 13.2 ps at FF on 26 endpoints behind scan
-  inputs, and the slew limit on 8 pins at SS (33 at FF), with one pin over
-  the capacitance limit. DRC passes in its own run (`--only drc`); gatesim,
-  equiv, rtl, mutants and coverage have not run on this layout. Detailed routing takes six to eight
-  passes and 92 to 99 minutes at 31 GB, so it runs alone on the machine.
+- Top (run g, whole sign-off after the ECO stage): setup misses by 7.6 ps on
+  7 endpoints in the scheduler's search, hold by 2.0 ps at SS and 2.2 ps at
+  FF on one endpoint each behind scan inputs, and the slew limit on 4 pins at
+  SS (336.6 ps) and 37 at FF (330.8 ps). DRC, LVS, IR drop, clocks, gatesim,
+  equiv, rtl, coverage and levels pass. The ECO stage routes every net again,
+  which moved these paths by more than its margins; its repair also times
+  the nets that it changes with wire load models. Detailed routing of the top
+  takes about 1 h 50 min at 33 GB, so it runs alone on the machine.
 - Cluster: none in its own sign-off (run g). The ECO stage that mended its
   last clock-slew and slew pins routes every signal net again on its guides,
   which took 1 h 53 min at eight threads.
-- The project's flat checks (`make checks`, run f) fail on flat hold at the
-  clusters' scan inputs (up to -33.3 ps at SS, which the top's sign-off on the
-  cluster's views does not see), setup (-12.1 ps), the cluster budgets (1,491
-  misses), SRAM input hold (-3.7 ps) and boundary hold. Insertion (575.8 ps),
-  skew (90.2 ps), hold buffers, SLVT and the IR shares pass. The scan shift
-  simulation passes on the routed netlists of both levels, and the four-state
-  run passes.
+- The project's flat checks (`make checks`, run g) fail on setup (-7.6 ps,
+  the paths that sign-off reports), core skew (112.1 ps against 100), the
+  cluster budgets (1,395 misses) and the SRAM clock advance (49 SRAM clock
+  pins lead their registers by less than 30 ps at SS; every SRAM input meets
+  hold). Flat hold, boundary hold, insertion (599.5 ps), hold buffers, SLVT
+  and the IR shares pass. The scan shift simulation passes on the routed
+  netlists of both levels (run f), and the four-state run passes.
   Icarus cannot read eight RTL files (a variable index into a packed array's
   outer dimension), so the four-state run simulates Yosys's elaboration of
   the RTL.
@@ -77,7 +80,11 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   latency budget table in doc/integration.rst is not met as written. Run f's
   views lacked the extracted wires and gave 275 ps, so run f's top tree was
   balanced 77 ps short; it has to be built again against the corrected views.
-- The top's size and the mutant survivors stand in `signoff/pending`.
+- The top's size stands in `signoff/pending`. So do its mutants, as a `tool:`
+  row: the sign-off's equivalence proof stops at its CPU limit on the
+  flattened top and leaves five survivors undecided (25 of 30 caught, 26
+  needed). `make mutant-traces` stands in for it and shows that each survivor
+  leaves every top output trace unchanged over all bench runs and three seeds.
 
 ## Layout of the repository
 
@@ -112,8 +119,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place` | both levels through detailed placement (`LEVEL=cor_cluster` for the cluster alone) |
 | `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, fill and GDS |
 | `make flow` | both levels to GDS, the cluster's views and the layout pictures |
-| `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below |
+| `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush and the four-state run |
 | `make checks` | flat timing, the flat clock table, the cluster budgets in four placements, hold buffers, SLVT, DR-6, DR-7 and DR-8 from the sign-off outputs |
+| `make mutant-traces` | the surviving mutants of the top's sign-off run, each simulated in the top bench with every output hashed, against the unmutated design |
 | `make scan-sim`, `make xprop` | the scan flush through every chain, and the four-state reset run in Icarus |
 | `make model` | the Murphi model checks (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
