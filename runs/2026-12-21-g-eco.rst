@@ -167,3 +167,7 @@ core skew is 112.1 ps against 100. The SRAM hold misses are the planned
 clock advance only: every SRAM input meets hold, but 49 SRAM clock pins lead
 their interface registers by less than 30 ps at SS, and the scheduler's table
 is 16.0 ps behind them. Each miss stands in signoff/pending.
+
+``make scan-sim`` flushed 20 of 20 cluster chains (81 s) and 136 of 136 top
+chains through the routed netlists of both levels (452 s), and ``make xprop``
+passed (1,409 core cycles).

@@ -38,7 +38,7 @@ earlier runs where named.
 | Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run g) | met |
 | Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
-| Scan chains | at most 300 flops | 20 of 221 to 222, flushed on the routed netlist | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run f) | met |
+| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist (run g) | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run g) | met |
 | SLVT share | at most 28% of cells | 0% | 0.70% of cells flat (`make checks`, run g) | met |
 | Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 599.5 ps flat at SS (`make checks`, run g) | met |
 | Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 112.1 ps flat at SS (`make checks`, run g): the top's tree was balanced to views without wires | open at the top |
@@ -71,7 +71,7 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   pins lead their registers by less than 30 ps at SS; every SRAM input meets
   hold). Flat hold, boundary hold, insertion (599.5 ps), hold buffers, SLVT
   and the IR shares pass. The scan shift simulation passes on the routed
-  netlists of both levels (run f), and the four-state run passes.
+  netlists of both levels (run g), and the four-state run passes.
   Icarus cannot read eight RTL files (a variable index into a packed array's
   outer dimension), so the four-state run simulates Yosys's elaboration of
   the RTL.
