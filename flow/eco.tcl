@@ -21,21 +21,7 @@ proc read_extracted {stage} {
 }
 
 proc timing_summary {} {
-    set lines {}
-    foreach corner {ss ff} {
-        set line "corner $corner:"
-        foreach {check delay} {setup max hold min} {
-            set slack inf
-            foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-                set slack [expr {min($slack, [get_property $path_end slack])}]
-            }
-            if {$slack ne "inf"} {
-                set slack [format %.1f $slack]
-            }
-            append line " $check wns $slack ps"
-        }
-        lappend lines $line
-    }
+    set lines [corner_slack_lines]
     lappend lines [format "slew violations %d, capacitance violations %d, worst clock slew %.1f ps at SS" \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [worst_clock_slew]]
     return $lines

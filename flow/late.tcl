@@ -113,10 +113,8 @@ proc hang_sram_clocks {port pins advance_ps buffer} {
 }
 
 # REPORTS
-proc write_late_report {stage {path_count 20}} {
-    global build_dir
-    write_stage_report $stage $path_count
-    set report [open $build_dir/$stage.rpt a]
+proc corner_slack_lines {} {
+    set lines {}
     foreach corner {ss ff} {
         set line "corner $corner:"
         foreach {check delay} {setup max hold min} {
@@ -130,6 +128,16 @@ proc write_late_report {stage {path_count 20}} {
             }
             append line " $check wns $slack ps"
         }
+        lappend lines $line
+    }
+    return $lines
+}
+
+proc write_late_report {stage {path_count 20}} {
+    global build_dir
+    write_stage_report $stage $path_count
+    set report [open $build_dir/$stage.rpt a]
+    foreach line [corner_slack_lines] {
         puts $report $line
     }
     puts $report [format "hold wns %.1f ps, tns %.1f ps (both corners)" [sta::worst_slack -min] [sta::total_negative_slack -min]]
