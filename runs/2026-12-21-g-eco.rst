@@ -129,8 +129,12 @@ database and GDS with the cluster's run g GDS and views::
     OPEN  mutants     all: 25 of 30 caught (83%); control: 19 of 20
     PASS  drc, lvs, routing, ir, clocks, power, gatesim, equiv, rtl, coverage, bench, crossings, levels and the rest
 
-- ``record`` failed only because runs/signoff.csv had no row for the top; a
-  second whole run with ``--record`` wrote one.
+- ``record`` failed only because runs/signoff.csv had no row for the top. A
+  second whole run with ``--record`` gave the same results, wrote the top's
+  14 figures, and ended::
+
+      SIGNOFF OPEN stibnite_cor (not signed off): 25 passed; open: mutants, size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 - IR drop 2.04% on VDD and 1.85% on VSS against 2.4%; power 179.8 mW; clock
   latency 484 ps with the port driver, skew 76 ps, port skew 30 ps, clock
   slew 45.3 ps at TT.

@@ -15,7 +15,8 @@ placed four times.
 **State: RTL frozen at b97347d, with one later change for a sign-off
 report (f821937, doc/plan.rst). The cluster signs off: its `signoff run` of
 run g ends SIGNOFF PASS.** The top is routed to GDS, and its whole `signoff
-run` of run g (after the ECO stage) misses setup by 7.6 ps on 7 endpoints,
+run --record` of run g (after the ECO stage) ends SIGNOFF OPEN, with every
+miss on a pending row: it misses setup by 7.6 ps on 7 endpoints,
 hold by 2.2 ps on one endpoint per corner, and the slew limit on 4 pins at SS
 and 37 at FF; the size and mutant rows stay open.
 The open items are listed below and in `signoff/pending`.
