@@ -3,22 +3,7 @@ source [file join [file dirname [info script]] late.tcl]
 open_late_stage route
 set block [ord::get_db_block]
 
-# PARASITICS
-# Extraction runs in a session of its own, since it drops the router's patches from the database
-# in hand. Its result is read for each corner, because a session with two corners otherwise
-# annotates only the first.
-set extract_script [file join [file dirname [info script]] extract.tcl]
-
-proc read_extracted {stage} {
-    global build_dir extract_script
-    set log $build_dir/${stage}_extract.log
-    if {[catch {exec env EXTRACT_STAGE=$stage openroad -no_init -exit $extract_script > $log 2>@1}]} {
-        error "eco: extraction of $stage.odb failed, see $log"
-    }
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build_dir/$stage.spef
-    }
-}
+source [file join [file dirname [info script]] routed.tcl]
 
 proc timing_summary {} {
     set lines [corner_slack_lines]
@@ -210,10 +195,8 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
 
 # ROUTES
-# Incremental global routing gives the changed nets new guides and keeps the others'. The router
-# does not keep a routed database's wires apart from its own: in a trial that kept the unchanged
-# nets' wires, every pass swept the whole block and each retry doubled the M1 and M2 spacing
-# violations. So every signal net loses its wires here and is routed again on its guides.
+# Incremental global routing gives the changed nets new guides and keeps the others'. Every signal
+# net then loses its wires and is routed again on its guides (routed.tcl says why).
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -226,40 +209,11 @@ set changes "$added cells added, $resized resized, $removed removed, $clock_leav
 puts "eco: $changes"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-}
+set unrouted [clear_signal_wires]
 puts "eco: wires of $unrouted nets removed"
 
 # DETAILED ROUTE
-set drc_report $build_dir/eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-if {![file exists $drc_report]} {
-    error "eco: the router wrote no violation report"
-}
-set channel [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-if {$violations > 0} {
-    error "eco: $violations routing violations remain, see $drc_report"
-}
-check_antennas -report_file $build_dir/eco_antennas.rpt
-
-# Every net with two or more pins has wires.
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-        lappend open_nets [$net getName]
-    }
-}
-if {[llength $open_nets] > 0} {
-    error "eco: [llength $open_nets] nets have no wires after routing: [lrange $open_nets 0 9]"
-}
+set violations [route_and_check eco]
 
 # RESULTS
 # The database is written before its own extraction, which is read back for the report.

@@ -121,7 +121,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command: Python tests (with the own checks' failing-input tests), `signoff run --only lock,design,bench,mutants,coverage` on the top and `lock,design,coverage` on the cluster, the cluster through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make bench` | every testbench run with the project's cell models |
 | `make place` | both levels through detailed placement (`LEVEL=cor_cluster` for the cluster alone) |
-| `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, the ECO, the threshold-voltage trim, fill and GDS |
+| `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, the ECO, the threshold-voltage trim, the hold patch, fill and GDS |
 | `make flow` | both levels to GDS, the cluster's views and the layout pictures |
 | `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush and the four-state run |
 | `make checks` | flat timing, the flat clock table, the cluster budgets in four placements, hold buffers, SLVT, DR-6, DR-7 and DR-8 from the sign-off outputs |
