@@ -34,10 +34,7 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [instance_masters]
 set pins_before {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -165,22 +162,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $place_max
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization
 
 # LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $masters_before
 
 set added 0
 set resized 0

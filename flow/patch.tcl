@@ -15,26 +15,10 @@ set patch_buffer BUFx2_ASAP7_75t_R       ;# the cell that the ECO's hold repair 
 set patch_rounds 3
 set patch_max_endpoints 40               ;# more than this is a job for the ECO, not a patch
 
-set_thread_count $num_threads
-read_db $build_dir/trim.odb
-read_corners
-# The port budgets count from the clock arrival with the wires read, as in sign-off, so the SPEF
-# comes before the constraints.
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/eco.spef
-}
-set ::clock_tree_built 1
-set_flow_constraints
-set_propagated_clock [all_clocks]
+open_extracted trim.odb eco.spef
 set block [ord::get_db_block]
 
-proc timing_summary {} {
-    set lines [corner_slack_lines]
-    lappend lines [format "slew violations %d, capacitance violations %d" \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    return $lines
-}
-set summary_before [timing_summary]
+set summary_before [slack_slew_summary]
 
 # Endpoints under the margin at either corner, each once, with its worst slack.
 proc hold_endpoints {margin} {
@@ -63,10 +47,7 @@ if {[dict size $endpoints] > 0} {
     set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
     global_route -start_incremental
 
-    set masters_before {}
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] 1
-    }
+    set masters_before [instance_masters]
     for {set round 0} {$round < $patch_rounds && [dict size $endpoints] > 0} {incr round} {
         set changed 0
         dict for {name slack} $endpoints {
@@ -113,20 +94,8 @@ if {[dict size $endpoints] > 0} {
         }]
     }
 
-    # Only the new buffers move: every other cell is locked while they are legalized.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $masters_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
+    # Only the new buffers move.
+    legalize_changed $masters_before
     global_route -end_incremental -congestion_report_file $build_dir/patch_congestion.rpt
 
     set cleared [clear_signal_wires]
@@ -151,7 +120,7 @@ foreach line $summary_before {
     puts $report "  $line"
 }
 puts $report "after the patch, on $source:"
-foreach line [timing_summary] {
+foreach line [slack_slew_summary] {
     puts $report "  $line"
 }
 puts $report "buffers (name, endpoint, hold slack before, estimate after):"

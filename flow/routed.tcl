@@ -1,3 +1,56 @@
+# SESSION ON A ROUTED DATABASE
+# Both corners, with the given extraction read for each before the constraints, so that the port
+# budgets count from the clock arrival with the wires read, as sign-off chooses them.
+proc open_extracted {odb spef} {
+    global build_dir num_threads
+    set_thread_count $num_threads
+    read_db $build_dir/$odb
+    read_corners
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/$spef
+    }
+    set ::clock_tree_built 1
+    set_flow_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Each corner's worst setup and hold slack, then the design-rule counts.
+proc slack_slew_summary {} {
+    set lines [corner_slack_lines]
+    lappend lines [format "slew violations %d, capacitance violations %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    return $lines
+}
+
+# MASTERS AND LEGALIZATION
+proc instance_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Cells that kept their name and master since the snapshot are locked, so that only new and
+# resized cells move.
+proc legalize_changed {masters_before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+}
+
 # PARASITICS OF A ROUTED STAGE
 # Extraction runs in a session of its own, since it drops the router's patches from the database
 # in hand. Its result is read for each corner, because a session with two corners otherwise

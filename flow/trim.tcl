@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 # THRESHOLD-VOLTAGE TRIM
 # The last setup, hold and slew misses after the ECO are mended by swapping cells between the
@@ -7,15 +8,7 @@ source [file join [file dirname [info script]] late.tcl]
 # and the routes stay as they are, and the ECO stage's extraction still holds. The port budgets
 # are chosen with the wires read, as sign-off chooses them, so the SPEF comes before the
 # constraints.
-set_thread_count $num_threads
-read_db $build_dir/eco.odb
-read_corners
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/eco.spef
-}
-set ::clock_tree_built 1
-set_flow_constraints
-set_propagated_clock [all_clocks]
+open_extracted eco.odb eco.spef
 set block [ord::get_db_block]
 
 # Margins: setup and hold in ps, slew in percent of the 320 ps limit. Each is also the guard that
@@ -24,13 +17,7 @@ set trim_setup_margin 3
 set trim_hold_margin 3
 set trim_slew_margin 2
 
-proc timing_summary {} {
-    set lines [corner_slack_lines]
-    lappend lines [format "slew violations %d, capacitance violations %d" \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    return $lines
-}
-set summary_before [timing_summary]
+set summary_before [slack_slew_summary]
 
 # FLAVOURS
 # Faster means LVT to SLVT or RVT to LVT; slower the reverse.
@@ -257,7 +244,7 @@ array set trim_refused {setup,gain 0 setup,other 0 hold,gain 0 hold,other 0 slew
 set slew_swaps [trim_slew $trim_slew_margin $trim_hold_margin]
 set setup_swaps [trim_paths setup $trim_setup_margin $trim_hold_margin 8]
 set hold_swaps [trim_paths hold $trim_hold_margin $trim_setup_margin 8]
-set summary_after [timing_summary]
+set summary_after [slack_slew_summary]
 
 # RESULTS
 write_db $build_dir/trim.odb
