@@ -244,6 +244,10 @@ array set trim_refused {setup,gain 0 setup,other 0 hold,gain 0 hold,other 0 slew
 set slew_swaps [trim_slew $trim_slew_margin $trim_hold_margin]
 set setup_swaps [trim_paths setup $trim_setup_margin $trim_hold_margin 8]
 set hold_swaps [trim_paths hold $trim_hold_margin $trim_setup_margin 8]
+# The timer's incremental worst slack goes stale over many swaps: on run h's ECO database the
+# stage report read a setup WNS of -1291.5 ps after the swaps, where the path table and a fresh
+# session read +7.7 ps. Timing is found again in full before the reports, which then read +7.7.
+sta::find_timing_cmd 1
 set summary_after [slack_slew_summary]
 
 # RESULTS
