@@ -164,3 +164,14 @@ of SS and FF.
      - clean
      - 82,809
      - 12,228.2
+   * - `i <2026-12-22-i-patch.rst>`_
+     - 19bf0c6
+     - stibnite_cor
+     - sign-off after the ECO, the trim and the hold patch
+     - +7.2
+     - 0
+     - +1.27
+     - 0
+     - clean
+     - 82,811
+     - 12,228.3
