@@ -22,6 +22,10 @@ What changed
   every signal net is then routed again on its guides. The stage fails on
   more than 40 such endpoints, on any routing violation and on any net
   without wires. With no endpoint, it writes the trim's database unchanged.
+  The endpoint guard was seen to fail on a bad input: given run h's ECO
+  database in place of the trim's, in a scratch folder, the stage stopped
+  with ``patch: 75 hold endpoints under 3 ps, more than a patch should
+  mend``.
 - **Shared procedures** (``flow/routed.tcl``, commit bd443c7). The ECO, the
   trim and the patch now share the session opening, the summary, the
   legalization, the wire clearing, the extraction and the routing guard.
