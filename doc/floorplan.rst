@@ -294,3 +294,30 @@ scheduler, are far over its ceiling of 30,000 cells. The cluster's outer bank
 channels stay nearly empty after placement, because the four banks share their
 write and address buses with logic in the middle channel, and global routing
 will show whether the 14.5 um they take is needed.
+
+The cluster's tree is 352 ps from its pin at SS by its final views, against
+the 200 ps budget. In run g's final cluster, 4,146 of its 4,415 clock pins
+sit behind 106 clock gates, each gate with up to 151 registers and two or
+three buffer levels below it, and the tree builder balanced the gated
+branches with 74 delay buffers. The slowest register's clock runs through
+the port (55.6 ps with the port driver), three tree levels, five delay
+buffers (117 ps), its clock gate and three levels below that gate, to
+460 ps. Three changes to the cluster's clock-tree stage were tried on the
+placed cluster of the clean build started on 2026-12-22, in a scratch
+folder, and judged by the register clock arrivals with placement
+estimates (the clock port's net at 62 to 75 ps):
+
+* the stage as it is: mean 455.8 ps, from 430.5 to 483.5 ps, 46 delay
+  buffers;
+* the builder without insertion delay (``-no_insertion_delay``): no delay
+  buffers, but the skew trim could not close the spread, and the mean was
+  632.9 ps, from 441.8 to 743.2 ps;
+* ``-delay_buffer_derate 0.5``: the same tree as the stage gives;
+* each clock gate split into copies of at most 24 registers, placed among
+  them, before the tree (162 copies): mean 482.0 ps, from 452.4 to
+  516.3 ps, 103 delay buffers.
+
+None of them shortens the tree, so the flow was not changed. A shorter tree
+needs a tree built for the gates: for example, a trunk to the gates placed
+at the tap points, and the gated branches balanced by placement rather than
+by delay buffers.
