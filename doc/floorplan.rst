@@ -299,7 +299,7 @@ The cluster's tree is 352 ps from its pin at SS by its final views, against
 the 200 ps budget. In run g's final cluster, 4,146 of its 4,415 clock pins
 sit behind 106 clock gates, each gate with up to 151 registers and two or
 three buffer levels below it, and the tree builder balanced the gated
-branches with 74 delay buffers. The slowest register's clock runs through
+branches with 46 delay buffers. The slowest register's clock runs through
 the port (55.6 ps with the port driver), three tree levels, five delay
 buffers (117 ps), its clock gate and three levels below that gate, to
 460 ps. Three changes to the cluster's clock-tree stage were tried on the
