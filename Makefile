@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
 LEVELS := cor_cluster stibnite_cor
-STAGES := synth floorplan pdn scan global_place detail_place cts global_route route eco trim patch
+STAGES := synth floorplan pdn scan global_place detail_place cts global_route route eco trim patch retrim
 # The top is placed against the placed cluster's views and built from the clock tree on against
 # its final views, as sign-off and the flat checks read them. The globally routed views put the
 # cluster's tree 100 ps slower than extraction did (run e), and a top balanced to them missed hold
@@ -74,6 +74,7 @@ route_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/deta
 eco_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/eco.tcl flow/routed.tcl flow/extract.tcl
 trim_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/trim.tcl flow/routed.tcl
 patch_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/patch.tcl flow/routed.tcl flow/extract.tcl
+retrim_inputs = $(call trim_inputs,$1) flow/retrim.tcl
 final_inputs = $(call common_inputs,$1) flow/late.tcl flow/$1_late.tcl flow/finish.tcl
 gds_inputs = flow/gds.py
 views_inputs = $(call common_inputs,$1) flow/views.tcl
@@ -130,7 +131,8 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash $(BUILD)/%/global_route.odb
 # Repair on extracted wires of the routed database, then routing of every signal net again on its
 # guides. The trim then swaps threshold-voltage flavours on the ECO's extraction, which keeps the
 # placement and the routes. The patch puts a hold buffer ahead of each endpoint that the trim
-# could not mend, and routes only the nets that it changes.
+# could not mend and routes every net again on its guides, and the retrim swaps flavours once
+# more on the patch's extraction.
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash $(BUILD)/%/route.odb
 	$(call run_openroad,$*,eco,eco,$(CLUSTER_VIEWS))
 
@@ -140,8 +142,11 @@ $(BUILD)/%/trim.odb: $(BUILD)/%/trim.hash $(BUILD)/%/eco.odb
 $(BUILD)/%/patch.odb: $(BUILD)/%/patch.hash $(BUILD)/%/trim.odb
 	$(call run_openroad,$*,patch,patch,$(CLUSTER_VIEWS))
 
+$(BUILD)/%/retrim.odb: $(BUILD)/%/retrim.hash $(BUILD)/%/patch.odb
+	$(call run_openroad,$*,retrim,retrim,$(CLUSTER_VIEWS))
+
 # FINAL DATABASE AND GDS
-$(BUILD)/%/final.odb: $(BUILD)/%/final.hash $(BUILD)/%/patch.odb
+$(BUILD)/%/final.odb: $(BUILD)/%/final.hash $(BUILD)/%/retrim.odb
 	$(call run_openroad,$*,finish,final,$(CLUSTER_VIEWS))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/gds.hash $$(call cluster_gds_for,$$*)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] late.tcl]
-open_late_stage patch
+open_late_stage retrim
 
 # FILL
 # Fill follows routing so that the router keeps every free site for its pin access. Each

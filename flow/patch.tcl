@@ -108,6 +108,8 @@ if {[dict size $endpoints] > 0} {
     set violations 0
     set cleared 0
     write_db $build_dir/patch.odb
+    # The database is the trim's, so the ECO's extraction describes it; the retrim reads it here.
+    file copy -force $build_dir/eco.spef $build_dir/patch.spef
     set source eco.spef
 }
 

@@ -7,8 +7,13 @@ source [file join [file dirname [info script]] routed.tcl]
 # kit's LVT, RVT and SLVT flavours. The three share every footprint and pin shape, so the placement
 # and the routes stay as they are, and the ECO stage's extraction still holds. The port budgets
 # are chosen with the wires read, as sign-off chooses them, so the SPEF comes before the
-# constraints.
-open_extracted eco.odb eco.spef
+# constraints. The stage runs twice: on the ECO's database, and as the retrim on the patch's
+# (flow/retrim.tcl), whose routing of every net moves hold by a few ps.
+if {![info exists trim_source]} {
+    set trim_source eco
+    set trim_stage trim
+}
+open_extracted $trim_source.odb $trim_source.spef
 set block [ord::get_db_block]
 
 # Margins: setup and hold in ps, slew in percent of the 320 ps limit. Each is also the guard that
@@ -251,10 +256,10 @@ sta::find_timing_cmd 1
 set summary_after [slack_slew_summary]
 
 # RESULTS
-write_db $build_dir/trim.odb
-write_late_report trim 20
-set report [open $build_dir/trim.rpt a]
-puts $report "trim: $slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold, on eco.spef"
+write_db $build_dir/$trim_stage.odb
+write_late_report $trim_stage 20
+set report [open $build_dir/$trim_stage.rpt a]
+puts $report "$trim_stage: $slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold, on $trim_source.spef"
 puts $report [format "refused: setup %d without gain, %d for hold; hold %d without gain, %d for setup; slew %d without gain, %d for hold" \
     $trim_refused(setup,gain) $trim_refused(setup,other) $trim_refused(hold,gain) $trim_refused(hold,other) \
     $trim_refused(slew,gain) $trim_refused(slew,hold)]
