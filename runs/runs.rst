@@ -175,3 +175,14 @@ of SS and FF.
      - clean
      - 82,811
      - 12,228.3
+   * - `j <2026-12-22-j-retrim.rst>`_
+     - 5d9b9af
+     - stibnite_cor
+     - sign-off after the retrim
+     - +7.2
+     - 0
+     - +3.01
+     - 0
+     - clean
+     - 82,811
+     - 12,228.3

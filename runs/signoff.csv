@@ -18,7 +18,7 @@ stibnite_cor,core_area_um2,112610
 stibnite_cor,die_area_um2,114065
 stibnite_cor,excepted_endpoints,1066
 stibnite_cor,exceptions,11
-stibnite_cor,hold_slack_ns,0.00127
+stibnite_cor,hold_slack_ns,0.00301
 stibnite_cor,max_delays_ns,7.01825
 stibnite_cor,period_ns,1.01825
 stibnite_cor,power_mw,179.788

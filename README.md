@@ -15,8 +15,8 @@ placed four times.
 **State: RTL frozen at b97347d, with one later change for a sign-off
 report (f821937, doc/plan.rst). The cluster signs off: its `signoff run` of
 run g ends SIGNOFF PASS.** The top is routed to GDS, and its whole `signoff
-run --record` of run i (after the ECO, the threshold-voltage trim and the
-hold patch) ends SIGNOFF OPEN, 27 passed: setup, hold and slew are met at
+run --record` of run j (after the ECO, the threshold-voltage trim, the
+hold patch and the retrim) ends SIGNOFF OPEN, 27 passed: setup, hold and slew are met at
 every corner in both modes, and the two misses left, size and mutants, stand
 on pending rows.
 The open items are listed below and in `signoff/pending`.
@@ -25,52 +25,52 @@ The open items are listed below and in `signoff/pending`.
 
 Cluster figures are from run g's `signoff run` (run f's layout through the ECO stage of commit 7edd69b):
 extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
-Top figures are from run i's whole `signoff run` (run f's layout at commit 05aa678's flow
-through the ECO stage and the trim stage of a12fe7d, and the patch stage of 19bf0c6, against the
-corrected cluster views) and `make checks` on it, or earlier runs where named.
+Top figures are from run j's whole `signoff run` (run f's layout at commit 05aa678's flow
+through the ECO stage and the trim stage of a12fe7d, the patch stage of 19bf0c6 and the retrim
+of 5d9b9af, against the corrected cluster views) and `make checks` on it, or earlier runs where
+named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +19.7 ps (SS, sign-off) | +7.2 ps (SS, sign-off, run i) | met |
-| Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | +1.27 ps (FF, sign-off, run i; run h: -2.35 ps); +1.3 ps flat | met |
+| Setup at 982.08 MHz | 0 ps | +19.7 ps (SS, sign-off) | +7.2 ps (SS, sign-off, run j) | met |
+| Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL and both netlists (gatesim, run i) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (sign-off, run i); the five survivors leave every top output trace unchanged (`make mutant-traces`, run i) | open at the top, in `signoff/pending` as a tool row |
-| Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run i) | met |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (sign-off, run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
+| Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run j) | met |
 | Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
-| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist (run g) | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run i) | met |
-| SLVT share | at most 28% of cells | 0% | 0.70% of cells flat (`make checks`, run i) | met |
-| Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 599.1 ps flat at SS (`make checks`, run i) | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 93.3 ps flat at SS (`make checks`, run i; run g: 112.1 ps) | met |
-| Clock slew | 60 ps at TT (limits) | 49.9 ps | 45.5 ps (sign-off, run i) | met |
-| Signal slew | 320 ps at SS (limits) | 280.7 ps | 313.4 ps, no pin over at any corner (sign-off, run i) | met |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g) | 6.06% (run i) | met |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (sign-off, run i, bump feed) | met; both levels 2.378% of 3% (`make checks`, run i) |
-| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,350 flat misses over the four placements (`make checks`, run i) | open |
-| DRC, LVS, routing | clean | clean (11,872 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run i; 154,763 markers of stock-block rules not judged) | met |
+| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist (run g) | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run j) | met |
+| SLVT share | at most 28% of cells | 0% | 0.70% of cells flat (`make checks`, run j) | met |
+| Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 599.1 ps flat at SS (`make checks`, run j) | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 93.3 ps flat at SS (`make checks`, run j; run g: 112.1 ps) | met |
+| Clock slew | 60 ps at TT (limits) | 49.9 ps | 45.5 ps (sign-off, run j) | met |
+| Signal slew | 320 ps at SS (limits) | 280.7 ps | 313.4 ps, no pin over at any corner (sign-off, run j) | met |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g) | 6.06% (run j) | met |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (sign-off, run j, bump feed) | met; both levels 2.378% of 3% (`make checks`, run j) |
+| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,350 flat misses over the four placements (`make checks`, run j) | open |
+| DRC, LVS, routing | clean | clean (11,872 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run j; 154,763 markers of stock-block rules not judged) | met |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- Top (run i, whole sign-off after the ECO, the trim and the hold patch):
-  every check passes but size and mutants, both on pending rows. Hold is met
-  by only +1.27 ps at FF, on a scan path inside the result collector; the
-  patch's rerouting of every net moved it from at least +3.0 ps. The ECO and
+- Top (run j, whole sign-off after the ECO, the trim, the hold patch and
+  the retrim): every check passes but size and mutants, both on pending
+  rows. Hold is met by +3.0 ps at FF and setup by +7.2 ps at SS. The ECO and
   patch stages route every signal net again on their guides (1 h 19 min at
   33.9 GB for the top's patch), so they run alone on the machine or beside
   light jobs only.
-- Cluster: none in its own sign-off (run g). Its trim swaps nothing and its
-  patch finds no endpoint, so its final database was not made again for runs
-  h and i.
-- The project's flat checks (`make checks`, run i) fail on the cluster
+- Cluster: none in its own sign-off (run g). Its trim and retrim swap
+  nothing and its patch finds no endpoint, so its final database was not made
+  again for runs h to j.
+- The project's flat checks (`make checks`, run j) fail on the cluster
   budgets (1,350 misses) and the SRAM clock advance (49 SRAM clock pins lead
   their registers by less than 30 ps at SS; every SRAM input meets hold).
   Flat setup and hold, core skew (93.3 ps), insertion (599.1 ps), boundary
   hold, hold buffers, SLVT and the IR shares pass. The scan shift simulation
-  passes on the routed netlists of both levels (run i), and so does the
+  passes on the routed netlists of both levels (run j), and so does the
   four-state run.
   Icarus cannot read eight RTL files (a variable index into a packed array's
   outer dimension), so the four-state run simulates Yosys's elaboration of
@@ -86,8 +86,8 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   flattened top and leaves five survivors undecided (25 of 30 caught, 26
   needed). `make mutant-traces` stands in for it and shows that each survivor
   leaves every top output trace unchanged over all bench runs and three seeds.
-- No clean `make flow` or `make signoff` has run end to end. Runs g, h and i
-  ran their ECO, trim, patch, fill, views and GDS stages with the Makefile's
+- No clean `make flow` or `make signoff` has run end to end. Runs g to j
+  ran their ECO, trim, patch, retrim, fill, views and GDS stages with the Makefile's
   recipe lines by hand, on earlier stages' databases. A clean `make signoff`
   from an empty build folder was started on 2026-12-22 and had reached the
   cluster's detailed routing when this was written; it takes longer than one
@@ -124,7 +124,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command: Python tests (with the own checks' failing-input tests), `signoff run --only lock,design,bench,mutants,coverage` on the top and `lock,design,coverage` on the cluster, the cluster through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make bench` | every testbench run with the project's cell models |
 | `make place` | both levels through detailed placement (`LEVEL=cor_cluster` for the cluster alone) |
-| `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, the ECO, the threshold-voltage trim, the hold patch, fill and GDS |
+| `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, the ECO, the threshold-voltage trim, the hold patch, the retrim, fill and GDS |
 | `make flow` | both levels to GDS, the cluster's views and the layout pictures |
 | `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush and the four-state run |
 | `make checks` | flat timing, the flat clock table, the cluster budgets in four placements, hold buffers, SLVT, DR-6, DR-7 and DR-8 from the sign-off outputs |
