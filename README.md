@@ -89,9 +89,14 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
 - No clean `make flow` or `make signoff` has run end to end. Runs g to j
   ran their ECO, trim, patch, retrim, fill, views and GDS stages with the Makefile's
   recipe lines by hand, on earlier stages' databases. A clean `make signoff`
-  from an empty build folder was started on 2026-12-22 and had reached the
-  cluster's detailed routing when this was written; it takes longer than one
-  working session.
+  from an empty build folder was started on 2026-12-22 (commits 4976baf and
+  16ce4da). It ran the cluster through detailed routing with no violation,
+  and then stopped in the cluster's ECO stage: after 64 router passes, one
+  M4 short was left between the net of `u_bank_2.u_ram/wd_in[36]` (driven by
+  a hold buffer) and the SRAM itself, at the pin, and the stage's routing
+  guard stopped the build. Run g's cluster ECO, by hand at an earlier
+  commit, had routed clean. The stage has no retry for such a last
+  violation yet.
 
 ## Layout of the repository
 
