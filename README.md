@@ -90,13 +90,13 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   ran their ECO, trim, patch, retrim, fill, views and GDS stages with the Makefile's
   recipe lines by hand, on earlier stages' databases. A clean `make signoff`
   from an empty build folder was started on 2026-12-22 (commits 4976baf and
-  16ce4da). It ran the cluster through detailed routing with no violation,
-  and then stopped in the cluster's ECO stage: after 64 router passes, one
-  M4 short was left between the net of `u_bank_2.u_ram/wd_in[36]` (driven by
-  a hold buffer) and the SRAM itself, at the pin, and the stage's routing
-  guard stopped the build. Run g's cluster ECO, by hand at an earlier
-  commit, had routed clean. The stage has no retry for such a last
-  violation yet.
+  16ce4da). The cluster's detailed routing ended its 64 passes with one M4
+  short, between the net of `u_bank_2.u_ram/wd_in[36]` (driven by a hold
+  buffer) and the SRAM itself at that pin; the route stage does not stop on
+  violations, since the ECO routes every net again. The ECO's routing ended
+  with the same short, and its routing guard stopped the build. Run f's
+  cluster routing, at an earlier commit, had none. The cause was not found
+  in this session.
 
 ## Layout of the repository
 
