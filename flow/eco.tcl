@@ -4,6 +4,7 @@ open_late_stage route
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] keepout.tcl]
 
 proc timing_summary {} {
     set lines [corner_slack_lines]
@@ -126,6 +127,7 @@ proc split_clock_leaves {slew_target_ps} {
 # try left 157 new clock leaves and tie nets unrouted).
 set_routing_layers -clock M2-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+set keepouts [add_sram_pin_keepouts]
 global_route -start_incremental
 
 set clock_leaves_split [split_clock_leaves $eco_clock_slew_ps]
@@ -196,6 +198,7 @@ puts "eco: wires of $unrouted nets removed"
 
 # DETAILED ROUTE
 set violations [route_and_check eco]
+remove_sram_pin_keepouts $keepouts
 
 # RESULTS
 # The database is written before its own extraction, which is read back for the report.

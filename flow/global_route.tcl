@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] keepout.tcl]
 open_late_stage cts
 
 # GLOBAL ROUTE
 set_routing_layers -clock M2-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+set keepouts [add_sram_pin_keepouts]
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
@@ -22,5 +24,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
 
 global_connect
+remove_sram_pin_keepouts $keepouts
 estimate_parasitics -global_routing
 close_late_stage global_route

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] keepout.tcl]
 
 # HOLD PATCH
 # The trim mends hold by slowing cells, but it cannot slow a path whose data cells are already in
@@ -45,6 +46,7 @@ if {[dict size $endpoints] > 0} {
     # Incremental global routing starts before the first edit, so that new nets get guides.
     set_routing_layers -clock M2-$max_routing_layer
     set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+    set keepouts [add_sram_pin_keepouts]
     global_route -start_incremental
 
     set masters_before [instance_masters]
@@ -101,6 +103,7 @@ if {[dict size $endpoints] > 0} {
     set cleared [clear_signal_wires]
     puts "patch: [llength $inserted] buffers, [dict size $touched_nets] nets changed, $cleared nets to route again"
     set violations [route_and_check patch]
+    remove_sram_pin_keepouts $keepouts
     write_db $build_dir/patch.odb
     read_extracted patch
     set source patch.spef

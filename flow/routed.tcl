@@ -85,39 +85,6 @@ proc clear_signal_wires {} {
     return $cleared
 }
 
-# SRAM PIN GUARD
-# An SRAM's pins are M4 squares on one side edge, and the SRAM obstructs all of M4 behind them.
-# In the clean build, the router reached wd_in[36] of a cluster bank from M5 through a via just
-# inside the edge, whose M4 landing shorted the obstruction, and 64 passes did not mend it. A V4
-# obstruction over each SRAM, up to its pin column, leaves only the M4 approach from outside. It
-# stands during detailed routing only, so it never reaches the written layout.
-proc guard_sram_pins {} {
-    set block [ord::get_db_block]
-    set via_layer [[$block getTech] findLayer V4]
-    set guards {}
-    foreach inst [$block getInsts] {
-        if {![string match fakeram* [[$inst getMaster] getName]]} continue
-        set body [$inst getBBox]
-        set pins_left [$body xMax]
-        set pins_right [$body xMin]
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            set box [$iterm getBBox]
-            set pins_left [expr {min($pins_left, [$box xMin])}]
-            set pins_right [expr {max($pins_right, [$box xMax])}]
-        }
-        if {$pins_left == [$body xMin]} {
-            lappend guards [odb::dbObstruction_create $block $via_layer $pins_right [$body yMin] [$body xMax] [$body yMax]]
-        } elseif {$pins_right == [$body xMax]} {
-            lappend guards [odb::dbObstruction_create $block $via_layer [$body xMin] [$body yMin] $pins_left [$body yMax]]
-        } else {
-            error "guard_sram_pins: [$inst getName] has pins away from its side edges"
-        }
-    }
-    puts "guard_sram_pins: V4 obstructions over [llength $guards] SRAMs"
-    return $guards
-}
-
 # DETAILED ROUTE
 # The stage stops on any routing violation, and on any net of two or more pins left without
 # wires: the router leaves a net that has no guides unrouted without reporting a violation (run
@@ -127,11 +94,7 @@ proc route_and_check {stage} {
     set block [ord::get_db_block]
     set drc_report $build_dir/${stage}_drc.rpt
     file delete -force $drc_report
-    set guards [guard_sram_pins]
     detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-    foreach guard $guards {
-        odb::dbObstruction_destroy $guard
-    }
     if {![file exists $drc_report]} {
         error "$stage: the router wrote no violation report"
     }
