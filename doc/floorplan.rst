@@ -69,6 +69,13 @@ The middle channel serves two pin edges, so it gets twice the width of the
 outer ones. Rows stop 2 um from each bank. The engines and the swap
 controller take the 62 um above the banks, where the placer keeps them.
 
+During global and detailed routing, M5 is kept out of a strip 1.2 um to each
+side of every pin edge and past its corners (``flow/keepout.tcl``), and the
+obstructions are removed before the database is written. A bank pin is then
+reached on M4 from its channel. Without the strip, the router of the clean
+build of run k reached one bank pin from an M5 track just inside the bank, and
+the via's M4 landing shorted the bank's M4 obstruction in every pass.
+
 Pins
 ~~~~
 
@@ -174,6 +181,9 @@ upper-left cluster, and the request table beside the ring node. The flow finds
 the SRAMs of each unit by the unit's instance name and places them in name
 order. Between the upper-left cluster and the band, 31 um of rows remain for
 the scheduler and the code feeder's logic.
+
+The SRAMs' pin edges get the same M5 keepout during routing as the cluster's
+banks.
 
 Pins
 ~~~~

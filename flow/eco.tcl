@@ -155,11 +155,71 @@ if {[info exists eco_tie_max_fanout]} {
     }
 }
 
+# SLOW DRIVERS
+# The repair judges a net by its own estimate of the wire. In the clean build of run k it left a
+# BUFx2 driving five loads 60 um away at 324 ps by the route's extraction, over the 320 ps
+# limit. So a buffer or inverter whose net still has a pin over the limit less the margin is
+# upsized one step at a time, as long as the worst slew on its net falls. The net keeps its
+# extracted wire, so the slew is judged on that.
+set driver_sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12} INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc upsize_slow_drivers {margin_percent} {
+    global driver_sizes
+    set threshold [expr {320.0 * (1.0 - $margin_percent / 100.0)}]
+    set db [ord::get_db]
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && [get_property $pin slew_max] > $threshold} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set upsized 0
+    foreach name [dict keys $nets] {
+        if {[[[ord::get_db_block] findNet $name] getSigType] eq "CLOCK"} continue
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        while {[regexp {^(BUF|INV)(x[0-9a-z]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind size suffix]} {
+            set sizes [dict get $driver_sizes $kind]
+            set index [lsearch -exact $sizes $size]
+            if {$index < 0 || $index + 1 >= [llength $sizes]} break
+            set master [$inst getMaster]
+            set next [$db findMaster $kind[lindex $sizes [expr {$index + 1}]]$suffix]
+            if {$next eq "NULL"} break
+            set before [worst_load_slew $net]
+            $inst swapMaster $next
+            if {[worst_load_slew $net] >= $before} {
+                $inst swapMaster $master
+                break
+            }
+            incr upsized
+            if {[worst_load_slew $net] <= $threshold} break
+        }
+    }
+    puts "upsize_slow_drivers: [dict size $nets] nets over [format %.0f $threshold] ps, $upsized steps"
+    return $upsized
+}
+
 # REPAIR
 # Extracted wires leave less doubt than the estimates of the earlier stages, so the slew and
 # capacitance margins are smaller here. A net that the repair changes has no parasitics until
 # the next extraction, and part of the margin covers its new wire.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set upsized [upsize_slow_drivers $eco_slew_margin]
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $place_max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization
 
@@ -189,7 +249,7 @@ foreach net [$block getNets] {
         incr changed
     }
 }
-set changes "$added cells added, $resized resized, $removed removed, $clock_leaves_split clock leaves split, $early_leaves early leaves delayed, $changed nets changed"
+set changes "$added cells added, $resized resized ($upsized upsizing steps for slew), $removed removed, $clock_leaves_split clock leaves split, $early_leaves early leaves delayed, $changed nets changed"
 puts "eco: $changes"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
