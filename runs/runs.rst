@@ -186,3 +186,25 @@ of SS and FF.
      - clean
      - 82,811
      - 12,228.3
+   * - `k <2026-12-22-k-clean-build.rst>`_
+     - 16ce4da
+     - cor_cluster
+     - clean build, detailed routing (1 short), ECO stopped
+     - not run
+     - not run
+     - not run
+     - log not kept
+     - 1 short
+     - not run
+     - not run
+   * - `k <2026-12-22-k-clean-build.rst>`_
+     - d2c6f50
+     - cor_cluster
+     - clean build, sign-off after the ECO (FAIL: 5 slew pins)
+     - +29.2
+     - 0
+     - +6.5
+     - 0
+     - clean
+     - 35,657
+     - 4,808.7

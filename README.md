@@ -86,17 +86,19 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   flattened top and leaves five survivors undecided (25 of 30 caught, 26
   needed). `make mutant-traces` stands in for it and shows that each survivor
   leaves every top output trace unchanged over all bench runs and three seeds.
-- No clean `make flow` or `make signoff` has run end to end. Runs g to j
-  ran their ECO, trim, patch, retrim, fill, views and GDS stages with the Makefile's
-  recipe lines by hand, on earlier stages' databases. A clean `make signoff`
-  from an empty build folder was started on 2026-12-22 (commits 4976baf and
-  16ce4da). The cluster's detailed routing ended its 64 passes with one M4
-  short, between the net of `u_bank_2.u_ram/wd_in[36]` (driven by a hold
-  buffer) and the SRAM itself at that pin; the route stage does not stop on
-  violations, since the ECO routes every net again. The ECO's routing ended
-  with the same short, and its routing guard stopped the build. Run f's
-  cluster routing, at an earlier commit, had none. The cause was not found
-  in this session.
+- No clean `make signoff` has run end to end yet. The clean build of run k
+  (runs/2026-12-22-k-clean-build.rst) runs in a fresh clone with an empty
+  build folder. Its cluster first stopped on one M4 short at a bank pin,
+  reached from an M5 track over the bank. M5 is now kept out along every
+  SRAM pin edge during routing (`flow/keepout.tcl`), and the cluster then
+  routed clean. Its first sign-off failed on five pins at 324.3 ps behind a
+  BUFx2 that the repair had left, so the ECO now upsizes such drivers.
+  The cluster's second sign-off, after that ECO, was still running when
+  the machine was replaced, and its verdict was not seen; its electrical
+  check had passed 13 of 13 items. The clean build starts again from an
+  empty build folder.
+  Runs g to j ran their late stages with the Makefile's recipe lines by hand,
+  on earlier stages' databases.
 
 ## Layout of the repository
 
