@@ -327,7 +327,36 @@ estimates (the clock port's net at 62 to 75 ps):
   them, before the tree (162 copies): mean 482.0 ps, from 452.4 to
   516.3 ps, 103 delay buffers.
 
-None of them shortens the tree, so the flow was not changed. A shorter tree
-needs a tree built for the gates: for example, a trunk to the gates placed
-at the tap points, and the gated branches balanced by placement rather than
-by delay buffers.
+None of them shortens the tree, so the flow was not changed then.
+
+The cause was found on the placed cluster of the clean build of 2026-12-22
+(commit c012df4), from the clock arrival at every register and clock gate
+after the clock-tree stage, with placement estimates. Synthesis put 48 of the
+106 gates behind one of the RTL's own gates (``u_static_gate``,
+``u_energy_gate`` and ``u_nco/u_state_gate`` in each engine), since its
+clock-gate pass gave a gate to each enable group, also on a clock that was
+already gated. The path through two gates set the tree's latency: the
+tree builder delayed every other branch to match it, with five or six
+``BUFx12`` delay buffers (about 150 ps) on the ungated register tree and on the
+tree to the gates alike. The skew trim also moved the tree buffers below a
+leaf net together with that net's own registers: one ``BUFx4`` ahead of ten
+leaf buffers put 136 port registers 60 ps late.
+
+Two changes followed:
+
+* synthesis leaves the flops behind one of the RTL's gates on that gate,
+  each with its enable mux, and puts no second gate below it;
+* the skew trim moves only a leaf net's register and SRAM pins, and drops a
+  delay buffer only where every leaf below it is late.
+
+On the same placed cluster, rebuilt from synthesis with both (four threads,
+in a scratch build), the clock-tree stage gave 55 gates, none behind
+another, and register clock arrivals at SS from 367.8 to 406.4 ps, mean
+383.9 ps, against 430.5 to 483.5 ps, mean 455.8 ps, before. The cluster grew
+from 35,277 to 36,743 cells after the tree (the enable muxes), utilization
+from 57.8% to 58.6%; the stage's setup was +10.2 ps and hold +8.6 ps at FF.
+This is still over the 200 ps budget: the gates' clock pins now arrive from
+210.2 ps (``u_correlator/u_sum_gate`` of engine 2, whose branch below is the
+deepest) to 320.2 ps, and the builder balances every other branch to that
+one. These are placement estimates; the figures of the routed cluster are in
+the run that first builds it.

@@ -193,6 +193,35 @@ proc delay_chain_above {net} {
     return $chain
 }
 
+# Nets below a clock cell that reach register or SRAM clock pins, through buffers, inverters and
+# clock gates.
+proc leaf_nets_below {inst} {
+    set leaves {}
+    set queue [list [[$inst findITerm Y] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB|ICG)} [[$sink getMaster] getName]]} {
+                foreach out [$sink getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
 proc drop_buffer {inst} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -223,6 +252,8 @@ proc trim_clock_skew {clock rounds window buffer} {
             [lindex $sorted 0] [lindex $sorted end] $target]
 
         # Late ungated chains
+        # A delay buffer goes only where every leaf below it is late: one that also drives early
+        # or centred leaves would move them out of the window, and the rounds would swing.
         set changed 0
         set seen {}
         dict for {net values} $by_net {
@@ -231,7 +262,16 @@ proc trim_clock_skew {clock rounds window buffer} {
             if {[llength $chain] == 0} continue
             set inst [lindex $chain 0]
             if {[dict exists $seen [$inst getName]]} continue
-            dict set seen [$inst getName] 1
+            set all_late 1
+            foreach leaf [leaf_nets_below $inst] {
+                if {[dict exists $by_net $leaf] && [mean [dict get $by_net $leaf]] - $target <= $window} {
+                    set all_late 0
+                    break
+                }
+            }
+            if {$all_late} {
+                dict set seen [$inst getName] 1
+            }
         }
         foreach name [dict keys $seen] {
             drop_buffer [$block findInst $name]
@@ -243,9 +283,11 @@ proc trim_clock_skew {clock rounds window buffer} {
         # Early leaves
         dict for {net values} $by_net {
             if {$target - [mean $values] <= $window} continue
+            # Only the net's register and SRAM pins move: where the net also drives tree buffers,
+            # their subtrees are not early with it.
             set loads {}
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
+                if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
                     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 }
             }

@@ -57,7 +57,12 @@ yosys rename -wire
 # CLOCK GATES
 # Enables of the same flop group share one gate. The gate's test enable is tied low here and
 # joined to scan_en by the scan step.
-clockgate -pos $icg_master ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+# Flops already behind one of the RTL's gates keep their enable mux: a second gate below the
+# first sets the whole tree's latency, since the tree builder delays every other branch to match
+# the deepest one.
+select -set behind_gate t:$icg_master %co:+\[GCLK\] %co:+\[C\] t:\$_*DFF*E_* %i
+select -count @behind_gate
+clockgate -pos $icg_master ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops * @behind_gate %d
 
 # FLOPS
 set dont_use_args {}
