@@ -97,6 +97,10 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   the machine was replaced, and its verdict was not seen; its electrical
   check had passed 13 of 13 items. The clean build starts again from an
   empty build folder.
+  Runs l (c012df4) and m (6768113, the clock-tree change in doc/floorplan.rst)
+  restarted the clean build on a new machine; both clusters routed with no
+  violation and were in their ECO stage when the session ended, with no
+  sign-off run (runs/2026-12-22-l-m-clean-builds.rst).
   Runs g to j ran their late stages with the Makefile's recipe lines by hand,
   on earlier stages' databases.
 
