@@ -30,7 +30,7 @@ and FF):
      - 57.8%
      - 58.6%
    * - clock tree stage: setup / hold (FF)
-     - +9.9 ps / 12.0 ps at SS
+     - +9.9 ps / +12.0 ps (hold at SS only; FF not read)
      - +10.2 ps / +8.6 ps
    * - register clock arrival at the tree stage (placement estimates)
      - 430.5 to 483.5 ps, mean 455.8
