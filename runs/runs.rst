@@ -208,3 +208,25 @@ of SS and FF.
      - clean
      - 35,657
      - 4,808.7
+   * - `l <2026-12-22-l-m-clean-builds.rst>`_
+     - c012df4
+     - cor_cluster
+     - clean build, detailed routing; stopped in the ECO
+     - +99.7
+     - 0
+     - -27.0
+     - 0
+     - 0 router violations
+     - 35,277 (tree stage)
+     - not read
+   * - `m <2026-12-22-l-m-clean-builds.rst>`_
+     - 6768113
+     - cor_cluster
+     - clean build, detailed routing; stopped in the ECO
+     - +85.4
+     - 0
+     - -25.0
+     - 0
+     - 0 router violations
+     - 36,743 (tree stage)
+     - not read
