@@ -103,7 +103,12 @@ Runs
        and 3,069 on an epoch of that residue mod 4. From chip 3,069 the late
        tap enters word 63 at pass cycle 3,853 and the early tap needs word 0
        in the last pass cycle. Every start must be covered for every
-       residue. Codes are loaded through ``CODE_ADDR`` and ``CODE_DATA``.
+       residue. After epoch 0 a ninth request (PRN 5, engine 1 of cluster 0)
+       starts at chip 0, so that the late tap begins on chip 4,091 and a
+       read of the spare bits of word 63 shows. These requests have a
+       Doppler of 3, so the fourth sample of a cycle crosses carrier phase
+       steps during the pass. Codes are loaded through ``CODE_ADDR`` and
+       ``CODE_DATA``.
      - DR-2, DR-3
    * - ``dwell``
      - Dwell 2 to 8 requests, the first a dwell-8 E1 request at ID 0, then

@@ -122,14 +122,21 @@ def e1_set():
 
     # Pass start positions at code word edges, one request for each first epoch mod 4. Chip 3,069
     # puts the late tap into word 63 at pass cycle 3,853, so the early tap needs word 0 by the end.
+    # Chip 0 is taken on epochs 0 mod 4 only, to keep the other batches at eight requests, and with
+    # PRN 5, since its word is otherwise the chip 3,069 start of the epoch before. Its place in the list
+    # gives it ID 4 and engine 1 of cluster 0. A Doppler of 3 moves the carrier of the fourth sample
+    # of a cycle across a phase step during the pass.
     for residue in range(4):
         for start in E1_EDGE_STARTS:
+            if start == 0.0 and residue != 0:
+                continue
             quarter = (round(4 * start) - 4 * model.GPS_CHIPS * residue) % model.E1_PHASES
-            words.append(word(model.E1, 30, 0, model.E1_PHASES - quarter))
+            prn = 5 if start == 0.0 else 30
+            words.append(word(model.E1, prn, 3, model.E1_PHASES - quarter))
     return satellites, words, 8
 
 
-E1_EDGE_STARTS = (63.75, 64.0, 64.25, 4031.75, 4032.0, 4091.75, 0.25, 3069.0)
+E1_EDGE_STARTS = (63.75, 64.0, 0.0, 64.25, 4031.75, 4032.0, 4091.75, 0.25, 3069.0)
 
 
 def dwell_set():

@@ -1178,8 +1178,15 @@ module stibnite_cor_tb;
   // Pass start positions, in quarter chips, that put a tap at a code word edge: below, at and above
   // the start of word 1, the start of word 63, both sides of the wrap from word 63 to word 0, and chip
   // 3,069, from which the late tap enters word 63 at pass cycle 3,853 and word 0 is needed last.
-  localparam int EDGE_STARTS = 8;
-  localparam int EDGE_QUARTERS [EDGE_STARTS] = '{255, 256, 257, 16127, 16128, 16367, 1, 12276};
+  // From chip 0 exactly, the late tap starts a quarter chip back on chip 4,091 and must not read the
+  // spare bits of word 63. That request word is also the chip 3,069 start of the epoch before, so it
+  // takes PRN 5 to be told apart, and it is posted on epochs 0 mod 4 only, since a ninth request
+  // would push a later batch past its epoch.
+  localparam int EDGE_STARTS = 9;
+  localparam int EDGE_QUARTERS [EDGE_STARTS] = '{255, 256, 257, 16127, 16128, 16367, 0, 1, 12276};
+  localparam logic [3:0] EDGE_RESIDUES [EDGE_STARTS] = '{4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'h1, 4'hf, 4'hf};
+  localparam int EDGE_CHIP_ZERO = 6;
+  localparam logic [4:0] EDGE_CHIP_ZERO_PRN = 5'd4;
 
   function automatic int edge_start(logic [31:0] word, int epoch);
     int quarter;
@@ -1187,7 +1194,8 @@ module stibnite_cor_tb;
     quarter = (16368 - int'(word[13:0])) % 16368;
     quarter = (quarter + 4092 * (epoch % 4)) % 16368;
     for (int k = 0; k < EDGE_STARTS; k++)
-      if (quarter == EDGE_QUARTERS[k]) return k;
+      if (quarter == EDGE_QUARTERS[k] && EDGE_RESIDUES[k][epoch % 4] && (k != EDGE_CHIP_ZERO || word[27:23] == EDGE_CHIP_ZERO_PRN))
+        return k;
     return -1;
   endfunction
 
@@ -1261,7 +1269,7 @@ module stibnite_cor_tb;
     for (int m = 0; m < 4; m++) begin
       if (!residue[m]) fail($sformatf("no E1 result had its first pass on an epoch %0d mod 4", m));
       for (int e = 0; e < EDGE_STARTS; e++)
-        if (!covered[m][e])
+        if (EDGE_RESIDUES[e][m] && !covered[m][e])
           fail($sformatf("no pass started at chip %0.2f on an epoch %0d mod 4", EDGE_QUARTERS[e] / 4.0, m));
     end
     if (!before_boundary || !after_boundary) fail("the straddling batch did not straddle the completion of epoch 3");
