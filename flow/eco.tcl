@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] keepout.tcl]
+set level_eco [file join [file dirname [info script]] ${level}_eco.tcl]
+if {[file exists $level_eco]} {
+    source $level_eco
+}
 
 proc timing_summary {} {
     set lines [corner_slack_lines]
@@ -135,6 +139,10 @@ set early_leaves 0
 if {[info procs balance_early_leaves] ne ""} {
     set early_leaves [balance_early_leaves]
 }
+set balanced_leaves 0
+if {[info procs balance_routed_leaves] ne ""} {
+    set balanced_leaves [balance_routed_leaves]
+}
 
 # TIES
 # Each load of a crowded tie net gets a tie cell of its own beside it.
@@ -249,7 +257,7 @@ foreach net [$block getNets] {
         incr changed
     }
 }
-set changes "$added cells added, $resized resized ($upsized upsizing steps for slew), $removed removed, $clock_leaves_split clock leaves split, $early_leaves early leaves delayed, $changed nets changed"
+set changes "$added cells added, $resized resized ($upsized upsizing steps for slew), $removed removed, $clock_leaves_split clock leaves split, $early_leaves early leaves delayed, $balanced_leaves leaves balanced, $changed nets changed"
 puts "eco: $changes"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
