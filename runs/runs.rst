@@ -230,3 +230,25 @@ of SS and FF.
      - 0 router violations
      - 36,743 (tree stage)
      - not read
+   * - `n <2026-12-22-n-clean-build.rst>`_
+     - 0dd5bbe
+     - cor_cluster
+     - clean build, sign-off after the first ECO (PASS with ``--record``)
+     - +24.2
+     - 0
+     - +5.9
+     - 0
+     - clean
+     - 37,043
+     - 4,908.2
+   * - `n <2026-12-22-n-clean-build.rst>`_
+     - 1c59138
+     - cor_cluster
+     - second ECO with the routed skew balance, sign-off (PASS)
+     - +4.2
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 37,303
+     - 4,926.2

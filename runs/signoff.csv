@@ -1,17 +1,17 @@
 name,figure,value
 cor_cluster,bench_requests_per_ms,2868.8
-cor_cluster,cell_area_um2,4808.89
+cor_cluster,cell_area_um2,4926.23
 cor_cluster,core_area_um2,13213.9
 cor_cluster,die_area_um2,13716.9
 cor_cluster,excepted_endpoints,0
 cor_cluster,exceptions,1
-cor_cluster,hold_slack_ns,0.005802
+cor_cluster,hold_slack_ns,0.003227
 cor_cluster,period_ns,1.01825
-cor_cluster,power_mw,25.4505
-cor_cluster,setup_slack_ns,0.019676
-cor_cluster,synth_cells,31960
-cor_cluster,timed_endpoints,18524
-cor_cluster,wire_length_um,208213
+cor_cluster,power_mw,25.5865
+cor_cluster,setup_slack_ns,0.004191
+cor_cluster,synth_cells,34517
+cor_cluster,timed_endpoints,18422
+cor_cluster,wire_length_um,211032
 stibnite_cor,bench_requests_per_ms,2868.8
 stibnite_cor,cell_area_um2,12228.3
 stibnite_cor,core_area_um2,112610
