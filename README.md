@@ -10,21 +10,23 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed cluster](runs/images/cor_cluster_routed_g.png)
+![routed cluster](runs/images/cor_cluster_routed_n.png)
 
 **State: RTL frozen at b97347d, with one later change for a sign-off
-report (f821937, doc/plan.rst). The cluster signs off: its `signoff run` of
-run g ends SIGNOFF PASS.** The top is routed to GDS, and its whole `signoff
-run --record` of run j (after the ECO, the threshold-voltage trim, the
-hold patch and the retrim) ends SIGNOFF OPEN, 27 passed: setup, hold and slew are met at
-every corner in both modes, and the two misses left, size and mutants, stand
-on pending rows.
+report (f821937, doc/plan.rst). The cluster signs off from a clean build:
+run n built it from an empty build folder through the Makefile alone, and
+its `signoff run --record` after the second ECO (1c59138) ends SIGNOFF
+PASS.** The top has not been built
+again since the clock-tree change (6768113). Its last whole `signoff run
+--record`, run j, on the cluster of run g, ends SIGNOFF OPEN, 27 passed:
+setup, hold and slew are met at every corner in both modes, and the two
+misses left, size and mutants, stand on pending rows.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
-Cluster figures are from run g's `signoff run` (run f's layout through the ECO stage of commit 7edd69b):
-extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
+Cluster figures are from run n's `signoff run` (the clean build, with its ECO and later stages at
+commit 1c59138): extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
 Top figures are from run j's whole `signoff run` (run f's layout at commit 05aa678's flow
 through the ECO stage and the trim stage of a12fe7d, the patch stage of 19bf0c6 and the retrim
 of 5d9b9af, against the corrected cluster views) and `make checks` on it, or earlier runs where
@@ -32,24 +34,24 @@ named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +19.7 ps (SS, sign-off) | +7.2 ps (SS, sign-off, run j) | met |
-| Hold, SS and FF | 0 ps | +5.8 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
+| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off) | +7.2 ps (SS, sign-off, run j) | met |
+| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim) | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 75% (15) | 83% (25), 95% (19) (sign-off, run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim), 36.1 s | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19) (sign-off, run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run j) | met |
-| Cells at synthesis | 1.5 x planned | 31,960 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
-| Cluster utilization | 53% at RTL freeze | 58.1% routed (54.9% placed) | | open |
-| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist (run g) | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run j) | met |
+| Cells at synthesis | 1.5 x planned | 34,517 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
+| Cluster utilization | 53% at RTL freeze | 59.0% routed (56.0% placed) | | open |
+| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist (run g; not run on run n) | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run j) | met |
 | SLVT share | at most 28% of cells | 0% | 0.70% of cells flat (`make checks`, run j) | met |
-| Insertion delay | at most 600 ps, flat | 407 ps inside the cluster (SS, with the port driver) | 599.1 ps flat at SS (`make checks`, run j) | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 49 ps inside the cluster | 93.3 ps flat at SS (`make checks`, run j; run g: 112.1 ps) | met |
-| Clock slew | 60 ps at TT (limits) | 49.9 ps | 45.5 ps (sign-off, run j) | met |
-| Signal slew | 320 ps at SS (limits) | 280.7 ps | 313.4 ps, no pin over at any corner (sign-off, run j) | met |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g) | 6.06% (run j) | met |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.34% | 2.04% at a cluster's supply pins (sign-off, run j, bump feed) | met; both levels 2.378% of 3% (`make checks`, run j) |
-| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 16 ps) | 1,350 flat misses over the four placements (`make checks`, run j) | open |
-| DRC, LVS, routing | clean | clean (11,872 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run j; 154,763 markers of stock-block rules not judged) | met |
+| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 599.1 ps flat at SS (`make checks`, run j) | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster | 93.3 ps flat at SS (`make checks`, run j; run g: 112.1 ps) | met |
+| Clock slew | 60 ps at TT (limits) | 37.4 ps | 45.5 ps (sign-off, run j) | met |
+| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 313.4 ps, no pin over at any corner (sign-off, run j) | met |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g; not run on run n) | 6.06% (run j) | met |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.04% at a cluster's supply pins (sign-off, run j, bump feed) | met; both levels 2.378% of 3% (`make checks`, run j) |
+| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 23.8 ps) | 1,350 flat misses over the four placements (`make checks`, run j) | open |
+| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run j; 154,763 markers of stock-block rules not judged) | met |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
@@ -62,9 +64,9 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   patch stages route every signal net again on their guides (1 h 19 min at
   33.9 GB for the top's patch), so they run alone on the machine or beside
   light jobs only.
-- Cluster: none in its own sign-off (run g). Its trim and retrim swap
-  nothing and its patch finds no endpoint, so its final database was not made
-  again for runs h to j.
+- Cluster: none in its own sign-off (run n). Its setup margin is thin
+  (+4.2 ps at SS, on the result return outputs), after the ECO's skew
+  balance took the register spread from 77.7 to 44.3 ps.
 - The project's flat checks (`make checks`, run j) fail on the cluster
   budgets (1,350 misses) and the SRAM clock advance (49 SRAM clock pins lead
   their registers by less than 30 ps at SS; every SRAM input meets hold).
@@ -75,34 +77,31 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   Icarus cannot read eight RTL files (a variable index into a packed array's
   outer dimension), so the four-state run simulates Yosys's elaboration of
   the RTL.
-- The cluster's tree is 352 ps from its pin by its final views at SS (407 ps
-  with the port driver in sign-off), against 200 ps planned, so the clock
-  latency budget table in doc/integration.rst is not met as written. The
-  top's tree from run f, balanced to views without wires, was not built
-  again: in run h's ECO, its 393 earliest register leaves got a delay buffer
-  each instead (doc/floorplan.rst).
+- The cluster's tree is 281.9 ps from its pin by run n's final views at SS
+  (338.6 ps with the port driver in sign-off), against 200 ps planned, so
+  the clock latency budget table in doc/integration.rst is still not met
+  as written. Since the clock-tree change (6768113) no clock gate sits
+  below one of the RTL's gates, which took 68 ps off that latency. The top
+  has not been built on this cluster yet, so its flat skew, insertion and
+  budgets are still run j's, on run g's cluster.
 - The top's size stands in `signoff/pending`. So do its mutants, as a `tool:`
   row: the sign-off's equivalence proof stops at its CPU limit on the
   flattened top and leaves five survivors undecided (25 of 30 caught, 26
   needed). `make mutant-traces` stands in for it and shows that each survivor
   leaves every top output trace unchanged over all bench runs and three seeds.
-- No clean `make signoff` has run end to end yet. The clean build of run k
-  (runs/2026-12-22-k-clean-build.rst) runs in a fresh clone with an empty
-  build folder. Its cluster first stopped on one M4 short at a bank pin,
-  reached from an M5 track over the bank. M5 is now kept out along every
-  SRAM pin edge during routing (`flow/keepout.tcl`), and the cluster then
-  routed clean. Its first sign-off failed on five pins at 324.3 ps behind a
-  BUFx2 that the repair had left, so the ECO now upsizes such drivers.
-  The cluster's second sign-off, after that ECO, was still running when
-  the machine was replaced, and its verdict was not seen; its electrical
-  check had passed 13 of 13 items. The clean build starts again from an
-  empty build folder.
-  Runs l (c012df4) and m (6768113, the clock-tree change in doc/floorplan.rst)
-  restarted the clean build on a new machine; both clusters routed with no
-  violation and were in their ECO stage when the session ended, with no
-  sign-off run (runs/2026-12-22-l-m-clean-builds.rst).
-  Runs g to j ran their late stages with the Makefile's recipe lines by hand,
-  on earlier stages' databases.
+  The row was tried again with signoff 1.6d in run n (`--only mutants`):
+  the same 25 of 30, with the same five survivors undecided.
+- No clean `make signoff` has run end to end yet. Run n
+  (runs/2026-12-22-n-clean-build.rst) built the cluster from an empty
+  build folder through the Makefile and signed it off. The top reached its
+  clock tree on the first ECO's cluster and was stopped there, since the
+  cluster's ECO then changed and the top's tree follows the cluster's views. The earlier clean builds
+  (runs k, l and m) were cut short by the machine being replaced. Runs g
+  to j ran their late stages with the Makefile's recipe lines by hand, on
+  earlier stages' databases.
+- The cluster's mutant draw leaves survivors 1 and 19, which change no port
+  (runs/2026-12-22-n-clean-build.rst), and five in the control draw that
+  were not worked on; both draws still pass their limits.
 
 ## Layout of the repository
 
