@@ -360,3 +360,14 @@ This is still over the 200 ps budget: the gates' clock pins now arrive from
 deepest) to 320.2 ps, and the builder balances every other branch to that
 one. These are placement estimates; the figures of the routed cluster are in
 the run that first builds it.
+
+The routed cluster of run n placed its registers 338.6 ps after its pin
+(sign-off, SS), 68 ps less than run g's, but spread them over 77.7 ps. The
+trim had judged each leaf on M5 wire estimates, and after routing most of
+the leaves behind its buffers were late. The ECO therefore balances the
+register leaves once more on the route's extraction: a late leaf behind a
+trim buffer loses it, and an early leaf gets a ``BUFx4``, where that brings
+the leaf nearer the median (``flow/cor_cluster_eco.tcl``). The spread then
+fell to 44.3 ps. A buffer's measured effect was 25 to 31 ps, not the 20 ps
+that the balance assumes, so some leaves crossed the median; that value
+has not been corrected and run again.
