@@ -94,13 +94,17 @@ run_openroad = $(call flow_env,$1,$4) openroad -no_init -exit flow/$2.tcl > $(BU
     || { tail -n 30 $(BUILD)/$1/$3.log; exit 1; }
 cluster_views_for = $(if $(filter stibnite_cor,$1),$(PLACED_VIEWS)/cor_cluster.lef)
 final_views_for = $(if $(filter stibnite_cor,$1),$(CLUSTER_VIEWS)/cor_cluster.lef)
+# The top's stages read the Liberty views and the latency too, not only the abstract.
+view_files = $(addprefix $1/,cor_cluster.lef $(foreach corner,ss ff tt,cor_cluster_$(corner).lib cor_cluster_latency_$(corner).txt))
+cluster_view_files_for = $(if $(filter stibnite_cor,$1),$(call view_files,$(PLACED_VIEWS)))
+final_view_files_for = $(if $(filter stibnite_cor,$1),$(call view_files,$(CLUSTER_VIEWS)))
 cluster_gds_for = $(if $(filter stibnite_cor,$1),$(BUILD)/cor_cluster/final.gds)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash | $(LIBS)
 	@echo "synth $*"
 	$(call flow_env,$*) yosys -c flow/synth.tcl > $(BUILD)/$*/synth.log 2>&1 || { tail -n 30 $(BUILD)/$*/synth.log; exit 1; }
 
-$(BUILD)/%/synth.odb: $(BUILD)/%/synth.v $$(call cluster_views_for,$$*)
+$(BUILD)/%/synth.odb: $(BUILD)/%/synth.v $$(call cluster_view_files_for,$$*)
 	$(call run_openroad,$*,link,link)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash $(BUILD)/%/synth.odb
@@ -118,7 +122,7 @@ $(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.hash $(BUILD)/%/scan.odb
 $(BUILD)/%/detail_place.odb: $(BUILD)/%/detail_place.hash $(BUILD)/%/global_place.odb
 	$(call run_openroad,$*,detail_place,detail_place)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash $(BUILD)/%/detail_place.odb $$(call final_views_for,$$*)
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash $(BUILD)/%/detail_place.odb $$(call final_view_files_for,$$*)
 	$(call run_openroad,$*,cts,cts,$(CLUSTER_VIEWS))
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash $(BUILD)/%/cts.odb
@@ -177,7 +181,7 @@ $(CLUSTER_VIEWS)/stamp: $(BUILD)/cor_cluster/views.hash $(BUILD)/cor_cluster/fin
 	cmp -s $(PLACED_VIEWS)/cor_cluster.lef $(CLUSTER_VIEWS)/cor_cluster.lef || cp -p $(PLACED_VIEWS)/cor_cluster.lef $(CLUSTER_VIEWS)/
 	touch $@
 
-$(foreach views,$(PLACED_VIEWS) $(CLUSTER_VIEWS),$(views)/cor_cluster.lef): %/cor_cluster.lef: %/stamp ;
+$(foreach views,$(PLACED_VIEWS) $(CLUSTER_VIEWS),$(call view_files,$(views))): $$(@D)/stamp ;
 
 # PICTURES
 $(BUILD)/%/placed.png: $(BUILD)/%/detail_place.odb $(BUILD)/%/image.hash
