@@ -107,7 +107,12 @@ Runs
        starts at chip 0, so that the late tap begins on chip 4,091 and a
        read of the spare bits of word 63 shows. These requests have a
        Doppler of 3, so the fourth sample of a cycle crosses carrier phase
-       steps during the pass. Codes are loaded through ``CODE_ADDR`` and
+       steps during the pass. Three dwell-4 requests (PRN 30, code phases
+       242, 1,263 and 2,283) put the window start 0 to 15 quarter chips
+       into a code word on epochs 1 to 3 mod 4, where the NCO must reduce
+       its window position before it takes the upper word, and each of
+       these residues must be covered. This is where cluster survivor 93
+       acts (see below). Codes are loaded through ``CODE_ADDR`` and
        ``CODE_DATA``.
      - DR-2, DR-3
    * - ``dwell``
@@ -167,6 +172,45 @@ the last pick reorders two lapped requests of one bank) has no run yet. It
 needs the allocation pointer to come round behind a lapped entry, that is a
 second sweep of the table with both requests resident, and the bench cannot
 build that state within the run time without a model of the table.
+
+Mutants that no run can catch
+-----------------------------
+
+Five survivors of the cluster's control draw change no top port, so no
+stimulus at the top can catch them. We pointed the project's mutant trace
+check at the cluster's mutant netlist: with one seed, every top output trace
+of each of them equals the unmutated design's in all six runs, and the
+``e1`` run with its added requests gives the same for 93 and 101. Mutants 93
+and 101 do change the cluster's return port, which only a bench of the
+cluster alone could see.
+
+- 93 (``window_quarter >= 16'(E1_PHASES)`` stuck at 0, engine 0) sets the
+  upper window word one low when the window starts in the first four chips
+  of a word on an epoch 1 to 3 mod 4. The engine then asks for the upper
+  word in pass cycle 0, although the pass's start words already put it in
+  the window. The feeder writes the same word into the same slot again, and
+  from that grant on the engine counts words as the unmutated design does.
+- 101 (``prepare_third`` stuck at 1) repeats the third preparation step in
+  every cycle in which an engaged engine takes no sample. The step sets only
+  the upper window word and the next chip pair. Repeats before the
+  scheduled step are overwritten by it, repeats after it use the same
+  positions until the first sample, and repeats after the last sample are
+  overwritten by the next preparation. A missed or GPS context uses neither
+  value. The one change is a second request for the same word when an
+  engine's first request is granted in pass cycle 0, before its first
+  sample.
+- 102 (a word-0 load no longer keeps engine 0's third step from writing
+  ``next_pair``) and 104 (engine 2's ``borrow`` set to 1 in clocked cycles
+  outside the first step, so it differs only where a load displaced that
+  step) act only when load word 0 or 1 falls on a preparation step. The
+  spine issues in gap cycles 0 to 2, timed by the frame counter that also
+  times the sample strobes, so the loads end in gap cycle 9, the steps run
+  in gap cycles 11 to 13, and no sample steps an engine in the gap.
+- 108 (engine 2 loads ``slot`` in every cycle) holds the slot of the latest
+  issue of any engine, one cycle late. Engine 2 retires in gap cycle 2 and
+  takes the last issue turn of the gap before, so at its retire copy the
+  latest earlier issue is its own. Engine 0's next issue reaches the
+  register at the edge of the copy, which still takes the old value.
 
 Run times
 ---------

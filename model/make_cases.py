@@ -120,6 +120,13 @@ def e1_set():
     for phase in (0, 5115, 12000):
         words.append(word(model.E1, 12, 0, phase, 2))
 
+    # Windows that start in the first four chips of a code word on epochs 1 to 3 mod 4. There the NCO
+    # must reduce its window position by the code length before it takes the upper word. The bench posts
+    # the requests that start at no code word edge in steps of seven through the list, so their count
+    # (69 with these three) must not be a multiple of seven.
+    for phase in E1_LOW_WINDOW_PHASES:
+        words.append(word(model.E1, 30, 0, phase, 4))
+
     # Pass start positions at code word edges, one request for each first epoch mod 4. Chip 3,069
     # puts the late tap into word 63 at pass cycle 3,853, so the early tap needs word 0 by the end.
     # Chip 0 is taken on epochs 0 mod 4 only, to keep the other batches at eight requests, and with
@@ -137,6 +144,7 @@ def e1_set():
 
 
 E1_EDGE_STARTS = (63.75, 64.0, 0.0, 64.25, 4031.75, 4032.0, 4091.75, 0.25, 3069.0)
+E1_LOW_WINDOW_PHASES = (242, 1263, 2283)
 
 
 def dwell_set():

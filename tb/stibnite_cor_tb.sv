@@ -1199,6 +1199,15 @@ module stibnite_cor_tb;
     return -1;
   endfunction
 
+  // Window start of a pass 0 to 15 quarter chips into a code word, on an epoch 1 to 3 mod 4. Only there
+  // does the upper window word depend on the NCO's reduction of its window position by 16,368.
+  function automatic bit low_window(logic [31:0] word, int epoch);
+    int quarter;
+    if (!word[31] || epoch % 4 == 0) return 1'b0;
+    quarter = 16366 + 4092 * (epoch % 4) - int'(word[13:0]);
+    return quarter >= 16368 && (quarter - 16368) % 256 < 16;
+  endfunction
+
   task automatic post_indices(int indices [$], int first, int count, int longest);
     logic [31:0] words [$];
     for (int i = first; i < first + count && i < indices.size(); i++) begin
@@ -1216,6 +1225,7 @@ module stibnite_cor_tb;
     int order [$];
     bit covered [4][EDGE_STARTS];
     bit residue [4];
+    bit low_window_seen [4];
     bit before_boundary = 1'b0;
     bit after_boundary = 1'b0;
     int k;
@@ -1263,6 +1273,9 @@ module stibnite_cor_tb;
       residue[result_first[r] % 4] = 1'b1;
       k = edge_start(post_word[result_post[r]], result_first[r]);
       if (k >= 0) covered[result_first[r] % 4][k] = 1'b1;
+      for (int m = 0; m < result_passes[r] && !result_missed[r]; m++)
+        if (low_window(post_word[result_post[r]], result_first[r] + m))
+          low_window_seen[(result_first[r] + m) % 4] = 1'b1;
       if (post_tag[result_post[r]] == 2 && result_first[r] == 2) before_boundary = 1'b1;
       if (post_tag[result_post[r]] == 2 && result_first[r] == 3) after_boundary = 1'b1;
     end
@@ -1272,6 +1285,8 @@ module stibnite_cor_tb;
         if (EDGE_RESIDUES[e][m] && !covered[m][e])
           fail($sformatf("no pass started at chip %0.2f on an epoch %0d mod 4", EDGE_QUARTERS[e] / 4.0, m));
     end
+    for (int m = 1; m < 4; m++)
+      if (!low_window_seen[m]) fail($sformatf("no window started in the first four chips of a word on an epoch %0d mod 4", m));
     if (!before_boundary || !after_boundary) fail("the straddling batch did not straddle the completion of epoch 3");
   endtask
 

@@ -100,8 +100,9 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   to j ran their late stages with the Makefile's recipe lines by hand, on
   earlier stages' databases.
 - The cluster's mutant draw leaves survivors 1 and 19, which change no port
-  (runs/2026-12-22-n-clean-build.rst), and five in the control draw that
-  were not worked on; both draws still pass their limits.
+  (runs/2026-12-22-n-clean-build.rst), and five in the control draw (93,
+  101, 102, 104 and 108) that change no top port (doc/testbench.rst); both
+  draws still pass their limits.
 
 ## Layout of the repository
 
