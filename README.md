@@ -38,7 +38,7 @@ named.
 | Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim), 36.1 s | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19) (sign-off, run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 85% (17) (after the return port monitor) | 83% (25), 95% (19) (sign-off, run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run j) | met |
 | Cells at synthesis | 1.5 x planned | 34,517 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 59.0% routed (56.0% placed) | | open |
@@ -100,9 +100,10 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   to j ran their late stages with the Makefile's recipe lines by hand, on
   earlier stages' databases.
 - The cluster's mutant draw leaves survivors 1 and 19, which change no port
-  (runs/2026-12-22-n-clean-build.rst), and five in the control draw (93,
-  101, 102, 104 and 108) that change no top port (doc/testbench.rst); both
-  draws still pass their limits.
+  (runs/2026-12-22-n-clean-build.rst), and three in the control draw (102,
+  104 and 108) that change no top port (doc/testbench.rst). The testbench's
+  return port monitor now catches 93 and 101, so the cluster's sign-off
+  (bench, mutants, coverage) gives 28 of 30 and 17 of 20.
 
 ## Layout of the repository
 
