@@ -7,6 +7,13 @@ has estimated wires and ideal clocks; from run e on, rows name the stage, and
 a sign-off row has extracted wires and propagated clocks. Hold is the worst
 of SS and FF.
 
+A detailed-routing row (runs l and m) reads the route stage's own report.
+That stage extracts nothing, so its report times the routed database with
+propagated clocks but without wires, which reads setup high and hold low. In
+run n the route report gave +85.4 ps of setup and -25.0 ps of hold where the
+ECO's extraction of the same database, before any repair, gave -17.0 ps and
++1.3 ps. The first wired figure of a routed database is therefore the ECO's.
+
 .. list-table::
    :header-rows: 1
 

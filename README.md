@@ -13,7 +13,7 @@ placed four times.
 ![routed cluster](runs/images/cor_cluster_routed_n.png)
 
 **State: RTL frozen at b97347d, with one later change for a sign-off
-report (f821937, doc/plan.rst). The cluster signs off from a clean build:
+report (f821937, in the specification). The cluster signs off from a clean build:
 run n built it from an empty build folder through the Makefile alone, and
 its `signoff run --record` after the second ECO (1c59138) ends SIGNOFF
 PASS.** The top has not been built
@@ -50,7 +50,7 @@ named.
 | Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 313.4 ps, no pin over at any corner (sign-off, run j) | met |
 | Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g; not run on run n) | 6.06% (run j) | met |
 | Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.04% at a cluster's supply pins (sign-off, run j, bump feed) | met; both levels 2.378% of 3% (`make checks`, run j) |
-| Port budgets | as in the limits and doc/integration.rst | met (sign-off slack and port skew 23.8 ps) | 1,350 flat misses over the four placements (`make checks`, run j) | open |
+| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | 1,350 flat misses over the four placements (`make checks`, run j) | open |
 | DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run j; 154,763 markers of stock-block rules not judged) | met |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
@@ -79,7 +79,7 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   the RTL.
 - The cluster's tree is 281.9 ps from its pin by run n's final views at SS
   (338.6 ps with the port driver in sign-off), against 200 ps planned, so
-  the clock latency budget table in doc/integration.rst is still not met
+  the cluster clock latency budget of the integration notes (Clocks) is still not met
   as written. Since the clock-tree change (6768113) no clock gate sits
   below one of the RTL's gates, which took 68 ps off that latency. The top
   has not been built on this cluster yet, so its flat skew, insertion and
@@ -91,8 +91,7 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   leaves every top output trace unchanged over all bench runs and three seeds.
   The row was tried again with signoff 1.6d in run n (`--only mutants`):
   the same 25 of 30, with the same five survivors undecided.
-- No clean `make signoff` has run end to end yet. Run n
-  (runs/2026-12-22-n-clean-build.rst) built the cluster from an empty
+- No clean `make signoff` has run end to end yet. Run n built the cluster from an empty
   build folder through the Makefile and signed it off. The top reached its
   clock tree on the first ECO's cluster and was stopped there, since the
   cluster's ECO then changed and the top's tree follows the cluster's views. The earlier clean builds
@@ -100,8 +99,8 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   to j ran their late stages with the Makefile's recipe lines by hand, on
   earlier stages' databases.
 - The cluster's mutant draw leaves survivors 1 and 19, which change no port
-  (runs/2026-12-22-n-clean-build.rst), and three in the control draw (102,
-  104 and 108) that change no top port (doc/testbench.rst). The testbench's
+  (run n's record), and three in the control draw (102,
+  104 and 108) that change no top port (testbench notes, "Mutants that no run can catch"). The testbench's
   return port monitor now catches 93 and 101, so the cluster's sign-off
   (bench, mutants, coverage) gives 28 of 30 and 17 of 20.
 
