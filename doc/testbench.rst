@@ -123,10 +123,15 @@ Runs
        in the last pass cycle. Every start must be covered for every
        residue. After epoch 0 a ninth request (PRN 5, engine 1 of cluster 0)
        starts at chip 0, so that the late tap begins on chip 4,091 and a
-       read of the spare bits of word 63 shows. These requests have a
-       Doppler of 3, so the fourth sample of a cycle crosses carrier phase
-       steps during the pass. Three dwell-4 requests (PRN 30, code phases
-       242, 1,263 and 2,283) put the window start 0 to 15 quarter chips
+       read of the spare bits of word 63 shows. After epoch 3 one more
+       request starts at chip 1, so that the late tap steps back to chip 0
+       without a wrap. It takes ID 97, which puts it on engine 1 of
+       cluster 1, where mutant 104 of the top's control draw (bit 2 of
+       ``chip - 1`` stuck at 1 in that engine's NCO) moves the pass by four
+       chips. The edge requests have a Doppler of 3, so the fourth sample
+       of a cycle crosses carrier phase steps during the pass. Three dwell-4
+       requests (PRN 30, code phases 242, 1,263 and 2,283) put the window
+       start 0 to 15 quarter chips
        into a code word on epochs 1 to 3 mod 4, where the NCO must reduce
        its window position before it takes the upper word, and each of
        these residues must be covered. This is where mutant 93 of the

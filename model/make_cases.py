@@ -133,9 +133,11 @@ def e1_set():
     # PRN 5, since its word is otherwise the chip 3,069 start of the epoch before. Its place in the list
     # gives it ID 4 and engine 1 of cluster 0. A Doppler of 3 moves the carrier of the fourth sample
     # of a cycle across a phase step during the pass.
+    # Chip 1 is taken on epochs 3 mod 4 only. Its late tap steps back to chip 0 without a wrap, and its
+    # place in the last batch gives it ID 97 and engine 1 of cluster 1.
     for residue in range(4):
         for start in E1_EDGE_STARTS:
-            if start == 0.0 and residue != 0:
+            if start in E1_EDGE_RESIDUES and residue != E1_EDGE_RESIDUES[start]:
                 continue
             quarter = (round(4 * start) - 4 * model.GPS_CHIPS * residue) % model.E1_PHASES
             prn = 5 if start == 0.0 else 30
@@ -143,7 +145,8 @@ def e1_set():
     return satellites, words, 8
 
 
-E1_EDGE_STARTS = (63.75, 64.0, 0.0, 64.25, 4031.75, 4032.0, 4091.75, 0.25, 3069.0)
+E1_EDGE_STARTS = (63.75, 64.0, 0.0, 64.25, 4031.75, 1.0, 4032.0, 4091.75, 0.25, 3069.0)
+E1_EDGE_RESIDUES = {0.0: 0, 1.0: 3}
 E1_LOW_WINDOW_PHASES = (242, 1263, 2283)
 
 

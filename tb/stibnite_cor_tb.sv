@@ -1203,10 +1203,11 @@ module stibnite_cor_tb;
   // From chip 0 exactly, the late tap starts a quarter chip back on chip 4,091 and must not read the
   // spare bits of word 63. That request word is also the chip 3,069 start of the epoch before, so it
   // takes PRN 5 to be told apart, and it is posted on epochs 0 mod 4 only, since a ninth request
-  // would push a later batch past its epoch.
-  localparam int EDGE_STARTS = 9;
-  localparam int EDGE_QUARTERS [EDGE_STARTS] = '{255, 256, 257, 16127, 16128, 16367, 0, 1, 12276};
-  localparam logic [3:0] EDGE_RESIDUES [EDGE_STARTS] = '{4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'h1, 4'hf, 4'hf};
+  // would push a later batch past its epoch. From chip 1 exactly, the late tap steps back to chip 0
+  // without a wrap. That start is posted in the last batch only, where it lands on engine 1 of cluster 1.
+  localparam int EDGE_STARTS = 10;
+  localparam int EDGE_QUARTERS [EDGE_STARTS] = '{255, 256, 257, 16127, 16128, 16367, 0, 1, 12276, 4};
+  localparam logic [3:0] EDGE_RESIDUES [EDGE_STARTS] = '{4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'h1, 4'hf, 4'hf, 4'h8};
   localparam int EDGE_CHIP_ZERO = 6;
   localparam logic [4:0] EDGE_CHIP_ZERO_PRN = 5'd4;
 
