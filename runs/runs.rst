@@ -259,3 +259,25 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 37,303
      - 4,926.2
+   * - `o <2026-12-23-o-top-route.rst>`_
+     - edd1831
+     - stibnite_cor
+     - global route on run n's cluster (clock tree rebuilt on its final views)
+     - +19.4
+     - 0
+     - +3.6
+     - 0
+     - not run
+     - 80,375
+     - 12,030.7
+   * - `o <2026-12-23-o-top-route.rst>`_
+     - edd1831
+     - stibnite_cor
+     - detailed route; the ECO's extraction before its repairs; ECO still routing
+     - -18.1
+     - -244.8
+     - -27.8
+     - 0
+     - 0 router violations
+     - 80,375
+     - 12,030.7

@@ -16,8 +16,9 @@ placed four times.
 report (f821937, in the specification). The cluster signs off from a clean build:
 run n built it from an empty build folder through the Makefile alone, and
 its `signoff run --record` after the second ECO (1c59138) ends SIGNOFF
-PASS.** The top has not been built
-again since the clock-tree change (6768113). Its last whole `signoff run
+PASS.** The top is being built on that cluster: run o took it through
+detailed routing with no router violation (edd1831), and its ECO, late
+stages and sign-off have not run yet. Its last whole `signoff run
 --record`, run j, on the cluster of run g, ends SIGNOFF OPEN, 27 passed:
 setup, hold and slew are met at every corner in both modes, and the two
 misses left, size and mutants, stand on pending rows.
@@ -82,19 +83,23 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   the cluster clock latency budget of the integration notes (Clocks) is still not met
   as written. Since the clock-tree change (6768113) no clock gate sits
   below one of the RTL's gates, which took 68 ps off that latency. The top
-  has not been built on this cluster yet, so its flat skew, insertion and
-  budgets are still run j's, on run g's cluster.
+  has reached detailed routing on this cluster (run o) but not its sign-off
+  or `make checks`, so its flat skew, insertion and budgets are still run
+  j's, on run g's cluster.
 - The top's size stands in `signoff/pending`. So do its mutants, as a `tool:`
   row: the sign-off's equivalence proof stops at its CPU limit on the
   flattened top and leaves five survivors undecided (25 of 30 caught, 26
   needed). `make mutant-traces` stands in for it and shows that each survivor
   leaves every top output trace unchanged over all bench runs and three seeds.
-  The row was tried again with signoff 1.6d in run n (`--only mutants`):
-  the same 25 of 30, with the same five survivors undecided.
+  The row was tried again with signoff 1.6d in run n and at c5d5f21
+  (`--only mutants`): the same 25 of 30, with the same five survivors
+  undecided.
 - No clean `make signoff` has run end to end yet. Run n built the cluster from an empty
-  build folder through the Makefile and signed it off. The top reached its
-  clock tree on the first ECO's cluster and was stopped there, since the
-  cluster's ECO then changed and the top's tree follows the cluster's views. The earlier clean builds
+  build folder through the Makefile and signed it off. Run o continued that
+  build folder into the top. It found the top's clock tree still built on
+  the first ECO's cluster views, because the stage followed only the
+  cluster's abstract (fixed in edd1831), rebuilt it and routed the top.
+  Its ECO was still routing when run o was recorded. The earlier clean builds
   (runs k, l and m) were cut short by the machine being replaced. Runs g
   to j ran their late stages with the Makefile's recipe lines by hand, on
   earlier stages' databases.
