@@ -48,7 +48,6 @@
       "rtl/cor_sram_256x128.sv",
       "rtl/cor_sync.sv",
       "rtl/stibnite_cor.sv",
-      "tb/cor_tb_return_monitor.sv",
       "tb/stibnite_cor_tb.sv"
     ],
     "inc": [],

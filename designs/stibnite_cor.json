@@ -59,7 +59,6 @@
   "bench": {
     "top": "stibnite_cor_tb",
     "files": [
-      "tb/cor_tb_return_monitor.sv",
       "tb/stibnite_cor_tb.sv"
     ],
     "inc": [],

@@ -3,8 +3,7 @@ Top-level testbench
 
 The testbench ``stibnite_cor_tb`` drives Stibnite-COR through its top ports
 only and checks everything it sees there against the interface
-specification and the reference model's expected results. It also watches
-the return port of each cluster instance. It is built with
+specification and the reference model's expected results. It is built with
 Verilator (``--binary --timing``) and runs from the repository root, one run
 per ``+test=NAME``. ``make bench`` builds it and runs every run.
 
@@ -60,23 +59,6 @@ port and the baseband processor on the result stream.
 - Where the stream is not held, the results of one pass leave together, and
   no pass may return two results of one cluster and bank, or more than
   three of one cluster.
-- A monitor (``cor_tb_return_monitor``) is bound to every ``cor_cluster``
-  and reads only its ports. For each engine it keeps the two code words
-  that the engine holds in an E1 pass. Before the pass these are words
-  ``w`` and ``w + 1`` of the interface specification, with ``w`` worked out
-  from the slot's first context and the epoch on ``smp_data``. Each code
-  request must name the PRN of the pass and the word after the higher held
-  word, must leave in pass cycles 1 to 3,860, and must not repeat a held or
-  requested word. The word must come back within 96 cycles with the ``b``
-  bit of the lower word, and then replaces it. Result beats are skipped by
-  counting the five data beats after each header.
-- A missed E1 issue also gets the two start words, which the specification
-  does not mention. The monitor accepts them, and any code request from
-  that engine in that pass fails.
-- The bind needs a ``cor_cluster`` module. The top's mutant check and
-  ``make mutant-traces`` simulate a flattened top without one, so the
-  monitor is absent there. Every other build has it, the cluster's netlists
-  included.
 
 Every run has a watchdog and ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and ``$error``.
@@ -134,9 +116,9 @@ Runs
        start 0 to 15 quarter chips
        into a code word on epochs 1 to 3 mod 4, where the NCO must reduce
        its window position before it takes the upper word, and each of
-       these residues must be covered. This is where mutant 93 of the
-       cluster's control draw shows, and the return port monitor catches
-       it. Codes are loaded through ``CODE_ADDR`` and ``CODE_DATA``.
+       these residues must be covered. This is where cluster survivor 93
+       acts (see below). Codes are loaded through ``CODE_ADDR`` and
+       ``CODE_DATA``.
      - DR-2, DR-3
    * - ``dwell``
      - Dwell 2 to 8 requests, the first a dwell-8 E1 request at ID 0, then
@@ -199,20 +181,31 @@ build that state within the run time without a model of the table.
 Mutants that no run can catch
 -----------------------------
 
-The return port monitor catches two survivors of the cluster's control
-draw, both in the ``e1`` run. Mutant 93 (``window_quarter >=
-16'(E1_PHASES)`` stuck at 0, engine 0) sets the upper window word one low
-when the window starts in the first four chips of a word on an epoch 1 to 3
-mod 4, and the engine asks in pass cycle 1 for a word it already holds.
-Mutant 101 (``prepare_third`` stuck at 1) repeats an engine's first request
-of a pass in pass cycle 4 when the first one left in pass cycle 1, before
-the engine's first sample. Neither changes a top port.
+Five survivors of the cluster's control draw change no top port, so no
+stimulus at the top can catch them. We pointed the project's mutant trace
+check at the cluster's mutant netlist: with one seed, every top output trace
+of each of them equals the unmutated design's in all six runs, and the
+``e1`` run with its added requests gives the same for 93 and 101. Mutants 93
+and 101 do change the cluster's return port, which only a bench of the
+cluster alone could see. A code request monitor bound to the cluster from
+the top bench caught both (6575704), but the sign-off's design check
+rejects a bench that reaches inside the design, so it was reverted.
 
-Three survivors remain. With the project's mutant trace check pointed at
-the cluster's mutant netlist, every top output trace of each equals the
-unmutated design's in all six runs (one seed), and the monitor passes them.
-Each needs an issue timing that the spine never produces.
-
+- 93 (``window_quarter >= 16'(E1_PHASES)`` stuck at 0, engine 0) sets the
+  upper window word one low when the window starts in the first four chips
+  of a word on an epoch 1 to 3 mod 4. The engine then asks for the upper
+  word in pass cycle 0, although the pass's start words already put it in
+  the window. The feeder writes the same word into the same slot again, and
+  from that grant on the engine counts words as the unmutated design does.
+- 101 (``prepare_third`` stuck at 1) repeats the third preparation step in
+  every cycle in which an engaged engine takes no sample. The step sets only
+  the upper window word and the next chip pair. Repeats before the
+  scheduled step are overwritten by it, repeats after it use the same
+  positions until the first sample, and repeats after the last sample are
+  overwritten by the next preparation. A missed or GPS context uses neither
+  value. The one change is a second request for the same word when an
+  engine's first request is granted in pass cycle 0, before its first
+  sample.
 - 102 (a word-0 load no longer keeps engine 0's third step from writing
   ``next_pair``) and 104 (engine 2's ``borrow`` set to 1 in clocked cycles
   outside the first step, so it differs only where a load displaced that

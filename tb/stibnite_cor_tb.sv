@@ -586,27 +586,6 @@ module stibnite_cor_tb;
     if ($realtime > 1.0 && ($realtime - last_ring_edge) > 0.001)
       fail($sformatf("ring_out_valid changed at %0t, between ring_clk edges", $realtime));
 
-  // CLUSTER RETURN PORTS
-  // The monitor is bound to the cluster module by its port names, which every cluster netlist keeps.
-  // A flattened top has no cluster instance, so there the monitor drops out.
-  int code_requests_checked = 0;
-
-  bind cor_cluster cor_tb_return_monitor u_return_monitor (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .smp_valid   (smp_valid),
-    .smp_first   (smp_first),
-    .smp_epoch   (smp_epoch),
-    .smp_data    (smp_data),
-    .code_valid  (code_valid),
-    .code_tag    (code_tag),
-    .code_word   (code_word),
-    .issue_valid (issue_valid),
-    .issue_data  (issue_data),
-    .ret_valid   (ret_valid),
-    .ret_data    (ret_data)
-  );
-
   // RING DRIVER AND MONITOR
   logic [47:0] ring_queue [$];
   int ring_queue_seq [$];
@@ -1032,9 +1011,8 @@ module stibnite_cor_tb;
         if (open <= 10) fail($sformatf("post %0d (word %08h) has no result", k, post_word[k]));
       end
     end
-    $display("run %s: %0d posts, %0d results (%0d missed, %0d without an expected row), %0d posts and %0d code words refused, %0d code requests, %0d cycles",
-             test_name, post_count, result_count, missed_count, unchecked_energies, early_refusals, code_refusals,
-             code_requests_checked, core_cycle);
+    $display("run %s: %0d posts, %0d results (%0d missed, %0d without an expected row), %0d posts and %0d code words refused, %0d cycles",
+             test_name, post_count, result_count, missed_count, unchecked_energies, early_refusals, code_refusals, core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -38,8 +38,8 @@ named.
 | Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off) | +7.2 ps (SS, sign-off, run j) | met |
 | Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim), 36.1 s (run n); the bench changed since and was timed at c5d5f21 only beside other jobs, 31.7 to 37.8 s, no slower than the earlier bench there | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 85% (17) (`--only bench,mutants,coverage` at c5d5f21) | 83% (25), 95% (19) (`--only mutants` at c5d5f21, as in run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim), 36.1 s (run n); 36.6 s at 0bdfee7 with the longer e1 run (one job); the chip-1 start of c5d5f21 was timed only beside other jobs, with no measurable change | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) (run n, and `--only bench,mutants,coverage` at 0bdfee7) | 83% (25), 95% (19) (`--only mutants` at c5d5f21, as in run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run j) | met |
 | Cells at synthesis | 1.5 x planned | 34,517 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 59.0% routed (56.0% placed) | | open |
@@ -104,10 +104,12 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   to j ran their late stages with the Makefile's recipe lines by hand, on
   earlier stages' databases.
 - The cluster's mutant draw leaves survivors 1 and 19, which change no port
-  (run n's record), and three in the control draw (102,
-  104 and 108) that change no top port (testbench notes, "Mutants that no run can catch"). The testbench's
-  return port monitor now catches 93 and 101, so the cluster's sign-off
-  (bench, mutants, coverage) gives 28 of 30 and 17 of 20.
+  (run n's record), and five in the control draw (93, 101, 102, 104 and
+  108) that change no top port (testbench notes, "Mutants that no run can
+  catch"). 93 and 101 add a code request on the cluster's return port. A
+  bench monitor bound to the cluster caught both, but the sign-off's design
+  check rejects a bench that reaches inside the design, so it was taken out
+  again. Both draws still pass their limits.
 
 ## Layout of the repository
 
