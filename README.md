@@ -39,7 +39,7 @@ named.
 | Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim), 36.1 s (run n); 36.6 s at 0bdfee7 with the longer e1 run (one job); the chip-1 start of c5d5f21 was timed only beside other jobs, with no measurable change | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) (run n, and `--only bench,mutants,coverage` at 0bdfee7) | 83% (25), 95% (19) (`--only mutants` at c5d5f21, as in run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) (run n, and `--only bench,mutants,coverage` at 0bdfee7) | 83% (25), 95% (19) (`--only mutants` at c4e10b1, as in run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run j) | met |
 | Cells at synthesis | 1.5 x planned | 34,517 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
 | Cluster utilization | 53% at RTL freeze | 59.0% routed (56.0% placed) | | open |
@@ -91,7 +91,7 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   flattened top and leaves five survivors undecided (25 of 30 caught, 26
   needed). `make mutant-traces` stands in for it and shows that each survivor
   leaves every top output trace unchanged over all bench runs and three seeds.
-  The row was tried again with signoff 1.6d in run n and at c5d5f21
+  The row was tried again with signoff 1.6d in run n and at c4e10b1
   (`--only mutants`): the same 25 of 30, with the same five survivors
   undecided.
 - No clean `make signoff` has run end to end yet. Run n built the cluster from an empty
