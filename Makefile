@@ -7,6 +7,8 @@ SHELL := bash
 
 LEVEL ?= stibnite_cor
 NUM_THREADS ?= 4
+# The top's routing stages take most of a clean build and run alone once the cluster is done.
+TOP_THREADS ?= $(NUM_THREADS)
 RTL_DIR ?= rtl
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
@@ -83,12 +85,13 @@ image_inputs = flow/image.py
 .PHONY: FORCE
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOLS) threads $(NUM_THREADS) rtl $(RTL_DIR)"; \
+	@{ echo "$(TOOLS) threads $(call threads_of,$(call level_of,$*)) rtl $(RTL_DIR)"; \
 	   sha256sum $(call $(call stage_of,$*)_inputs,$(call level_of,$*)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGES
-flow_env = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NUM_THREADS=$(NUM_THREADS) SDC_FILE=constraints/$1.sdc \
+threads_of = $(if $(filter stibnite_cor,$1),$(TOP_THREADS),$(NUM_THREADS))
+flow_env = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NUM_THREADS=$(call threads_of,$1) SDC_FILE=constraints/$1.sdc \
     LIB_DIR=$(LIB_DIR) RTL_DIR=$(RTL_DIR) CLUSTER_VIEWS=$(or $2,$(PLACED_VIEWS)) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
 run_openroad = $(call flow_env,$1,$4) openroad -no_init -exit flow/$2.tcl > $(BUILD)/$1/$3.log 2>&1 \
     || { tail -n 30 $(BUILD)/$1/$3.log; exit 1; }

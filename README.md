@@ -152,4 +152,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Results go to `build/`. A stage reruns when the content of its inputs
-changes.
+changes, and the thread count is one of them. Clean builds use
+`make -j2 signoff NUM_THREADS=8 TOP_THREADS=12`: the cluster's stages take
+8 threads and the top's 12, since the top's routing runs alone once the
+cluster is done.
