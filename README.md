@@ -91,9 +91,9 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   flattened top and leaves five survivors undecided (25 of 30 caught, 26
   needed). `make mutant-traces` stands in for it and shows that each survivor
   leaves every top output trace unchanged over all bench runs and three seeds.
-  The row was tried again with signoff 1.6d in run n and at c4e10b1
-  (`--only mutants`): the same 25 of 30, with the same five survivors
-  undecided.
+  The row was tried again with signoff 1.6d in run n, at c4e10b1 and at
+  d6e0714 (`--only mutants`, 609 s): the same 25 of 30, with the same five
+  survivors undecided, each proof ending at the command's 20 s CPU limit.
 - No clean `make signoff` has run end to end yet. Run n built the cluster from an empty
   build folder through the Makefile and signed it off. Run o continued that
   build folder into the top. It found the top's clock tree still built on
