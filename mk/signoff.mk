@@ -5,8 +5,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-cluster signoff-top
 
+# The own checks all run, whatever one of them gives, and any failure fails the target at the end.
 signoff: signoff-top
-	$(MAKE) checks scan-sim xprop mutant-traces
+	$(MAKE) -k checks scan-sim xprop mutant-traces
 	@echo "signoff: both levels judged, own checks passed"
 
 signoff-cluster: $(BUILD)/cor_cluster/final.gds views
