@@ -2,6 +2,8 @@
 # Both levels from the sources to GDS, the sign-off command on each, the cluster first, and the
 # project's own checks. A level whose verdict is OPEN passes here; FAIL and ERROR stop.
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--record writes a new layout's main figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-cluster signoff-top
 
@@ -11,7 +13,7 @@ signoff: signoff-top
 	@echo "signoff: both levels judged, own checks passed"
 
 signoff-cluster: $(BUILD)/cor_cluster/final.gds views
-	signoff run signoff/cor_cluster.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/cor_cluster
+	signoff run signoff/cor_cluster.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cor_cluster
 
 signoff-top: signoff-cluster $(BUILD)/stibnite_cor/final.gds
-	signoff run signoff/stibnite_cor.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/stibnite_cor
+	signoff run signoff/stibnite_cor.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/stibnite_cor
