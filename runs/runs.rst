@@ -281,3 +281,25 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - 0 router violations
      - 80,375
      - 12,030.7
+   * - `p <2026-12-23-p-clean-build.rst>`_
+     - d6e0714
+     - cor_cluster
+     - clean build, sign-off (PASS, ``--record``)
+     - +4.2
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 37,303
+     - 4,926.2
+   * - `p <2026-12-23-p-clean-build.rst>`_
+     - d6e0714
+     - stibnite_cor
+     - clean build, ECO, trim, patch (none), retrim, sign-off (OPEN: size, mutants)
+     - +3.6
+     - 0
+     - +3.3
+     - 0
+     - clean
+     - 80,859
+     - 12,062.3

@@ -10,99 +10,84 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed cluster](runs/images/cor_cluster_routed_n.png)
+![routed top level, run p](runs/images/stibnite_cor_routed_p.png)
 
 **State: RTL frozen at b97347d, with one later change for a sign-off
-report (f821937, in the specification). The cluster signs off from a clean build:
-run n built it from an empty build folder through the Makefile alone, and
-its `signoff run --record` after the second ECO (1c59138) ends SIGNOFF
-PASS.** The top is being built on that cluster: run o took it through
-detailed routing with no router violation (edd1831), and its ECO, late
-stages and sign-off have not run yet. Its last whole `signoff run
---record`, run j, on the cluster of run g, ends SIGNOFF OPEN, 27 passed:
-setup, hold and slew are met at every corner in both modes, and the two
-misses left, size and mutants, stand on pending rows.
-The open items are listed below and in `signoff/pending`.
+report (f821937, in the specification). Not signed off.** Run p is the
+first clean `make signoff` of both levels, from an empty build folder at
+d6e0714 (`make -j2 signoff NUM_THREADS=8 TOP_THREADS=12
+SIGNOFF_FLAGS=--record`, 4 h 50 min in all). The cluster ends
+`SIGNOFF PASS`. The top ends `SIGNOFF OPEN`, 26 passed: setup, hold, slew,
+clocks, IR drop, DRC and LVS pass at every corner in both modes, and size
+and mutants stand on pending rows. Of the project's own checks, flat
+timing (hold at input ports), the cluster budgets and DR-6 fail, and stand
+in `signoff/pending` with their figures. The open items are listed below.
 
 ## Targets and measured results
 
-Cluster figures are from run n's `signoff run` (the clean build, with its ECO and later stages at
-commit 1c59138): extracted wires, clocks propagated, 5% derates and the limits' uncertainty.
-Top figures are from run j's whole `signoff run` (run f's layout at commit 05aa678's flow
-through the ECO stage and the trim stage of a12fe7d, the patch stage of 19bf0c6 and the retrim
-of 5d9b9af, against the corrected cluster views) and `make checks` on it, or earlier runs where
-named.
+All figures are from run p: `signoff run` on each level (extracted wires,
+clocks propagated, 5% derates and the limits' uncertainty) and `make
+checks` on both, unless another run is named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off) | +7.2 ps (SS, sign-off, run j) | met |
-| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.0 ps (FF, sign-off, run j; run h: -2.35 ps); +3.0 ps flat | met |
-| Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, commit f821937) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim), 36.1 s (run n); 36.6 s at 0bdfee7 with the longer e1 run (one job); the chip-1 start of c5d5f21 was timed only beside other jobs, with no measurable change | 6 of 6 on RTL and both netlists (gatesim, run j) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) (run n, and `--only bench,mutants,coverage` at 0bdfee7) | 83% (25), 95% (19) (`--only mutants` at c4e10b1, as in run j); the five survivors leave every top output trace unchanged (`make mutant-traces`, run j) | open at the top, in `signoff/pending` as a tool row |
-| Coverage | 90% lines and branches | 100%, 99.6% | met in sign-off (run j) | met |
-| Cells at synthesis | 1.5 x planned | 34,517 (limit 46,000) | 67,372 (limit 45,000) | open at the top |
-| Cluster utilization | 53% at RTL freeze | 59.0% routed (56.0% placed) | | open |
-| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist (run g; not run on run n) | 56 of 245 to 268; 136 of 136 port-to-port chains flushed through the routed netlists of both levels (run j) | met |
-| SLVT share | at most 28% of cells | 0% | 0.70% of cells flat (`make checks`, run j) | met |
-| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 599.1 ps flat at SS (`make checks`, run j) | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster | 93.3 ps flat at SS (`make checks`, run j; run g: 112.1 ps) | met |
-| Clock slew | 60 ps at TT (limits) | 37.4 ps | 45.5 ps (sign-off, run j) | met |
-| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 313.4 ps, no pin over at any corner (sign-off, run j) | met |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 4.53% (`make checks`, run g; not run on run n) | 6.06% (run j) | met |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.04% at a cluster's supply pins (sign-off, run j, bump feed) | met; both levels 2.378% of 3% (`make checks`, run j) |
-| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | 1,350 flat misses over the four placements (`make checks`, run j) | open |
-| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (sign-off, run j; 154,763 markers of stock-block rules not judged) | met |
+| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off) | +3.6 ps (SS, sign-off); +3.6 ps flat | met |
+| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.3 ps (FF, sign-off); flat -6.8 ps at FF and -0.6 ps at SS on input ports, +1.7 ps register to register | open (flat, in `signoff/pending`) |
+| Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, sign-off) | met |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 6 of 6 on RTL and both netlists (gatesim); sign-off's RTL simulation 21.2 s | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`) | open at the top, in `signoff/pending` as a tool row |
+| Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% | met |
+| Cells | 1.5 x planned | 34,517 at synthesis (limit 46,000) | 61,738 by sign-off, buffers and ties aside; 67,359 at synthesis (limit 45,000) | open at the top |
+| Cluster utilization | 53% at RTL freeze | 59.0% routed by sign-off, 58.5% by `make checks` (window 51% to 59%) | | open |
+| Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist | 136 chains of 220 to 268 flops, flushed through the routed netlists of both levels | met |
+| SLVT share | at most 28% of cells | 0.01% | 1.65%; 0.58% flat | met |
+| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 558.2 ps flat at SS | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off), 43.7 ps flat | 72.7 ps flat at SS | met |
+| Clock slew | 60 ps at TT (limits) | 37.4 ps | 35.1 ps | met |
+| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 305.5 ps, no pin over at any corner | met |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.43% | 5.44% | met |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.05% at a cluster's supply pins (bump feed) | met; both levels 2.410% of 3% |
+| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | sign-off port skew 37.9 ps (limit 50.9); 1,554 flat misses of the cluster budgets over the four placements | open |
+| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (153,933 markers of stock-block rules not judged) | met |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
 
 ## Open items
 
-- Top (run j, whole sign-off after the ECO, the trim, the hold patch and
-  the retrim): every check passes but size and mutants, both on pending
-  rows. Hold is met by +3.0 ps at FF and setup by +7.2 ps at SS. The ECO and
-  patch stages route every signal net again on their guides (1 h 19 min at
-  33.9 GB for the top's patch), so they run alone on the machine or beside
-  light jobs only.
-- Cluster: none in its own sign-off (run n). Its setup margin is thin
-  (+4.2 ps at SS, on the result return outputs), after the ECO's skew
-  balance took the register spread from 77.7 to 44.3 ps.
-- The project's flat checks (`make checks`, run j) fail on the cluster
-  budgets (1,350 misses) and the SRAM clock advance (49 SRAM clock pins lead
-  their registers by less than 30 ps at SS; every SRAM input meets hold).
-  Flat setup and hold, core skew (93.3 ps), insertion (599.1 ps), boundary
-  hold, hold buffers, SLVT and the IR shares pass. The scan shift simulation
-  passes on the routed netlists of both levels (run j), and so does the
-  four-state run.
-  Icarus cannot read eight RTL files (a variable index into a packed array's
-  outer dimension), so the four-state run simulates Yosys's elaboration of
-  the RTL.
-- The cluster's tree is 281.9 ps from its pin by run n's final views at SS
-  (338.6 ps with the port driver in sign-off), against 200 ps planned, so
-  the cluster clock latency budget of the integration notes (Clocks) is still not met
-  as written. Since the clock-tree change (6768113) no clock gate sits
-  below one of the RTL's gates, which took 68 ps off that latency. The top
-  has reached detailed routing on this cluster (run o) but not its sign-off
-  or `make checks`, so its flat skew, insertion and budgets are still run
-  j's, on run g's cluster.
-- The top's size stands in `signoff/pending`. So do its mutants, as a `tool:`
-  row: the sign-off's equivalence proof stops at its CPU limit on the
-  flattened top and leaves five survivors undecided (25 of 30 caught, 26
-  needed). `make mutant-traces` stands in for it and shows that each survivor
-  leaves every top output trace unchanged over all bench runs and three seeds.
+- Top: sign-off passes every check but size and mutants, both on pending
+  rows. Setup is met by +3.6 ps at SS, on the scheduler's search from
+  `job_select[4]`, and hold by +3.3 ps at FF.
+- Flat hold (`make checks`, run p) misses by 6.8 ps at FF on seven input
+  port endpoints: functional scan inputs into scan flops and
+  `result_ready` into the collector. Sign-off passes the same paths. The
+  flat session counts each input delay from a register nearest the mean of
+  all registers, the cluster's included, which is clocked 31 ps before
+  sign-off's mean at FF, and the flow's repairs were judged on sign-off's
+  reference. The fix, a hold margin on the top's input ports in the ECO,
+  needs the top's ECO and the later stages again.
+- The cluster budgets fail (1,554 misses). The cluster's registers sit
+  276.7 ps after its pin at SS against the 200 ps of the integration notes
+  (Clocks), spread over 43.7 ps against 16, and its banks lead their
+  registers by 2.8 to 9.0 ps against 30 to 45. The trunk follows the
+  cluster's real latency, so flat insertion and skew still pass.
+- DR-6: every SRAM input meets hold flat (worst +4.4 ps at FF), but 50 SRAM
+  clock pins lead their interface registers by less than the planned 30 ps
+  at SS.
+- The cluster's setup margin is thin (+4.2 ps at SS, on the result return
+  outputs), after the ECO's skew balance took the register spread from
+  77.7 to 44.3 ps (run n).
+- The top's mutants stand in `signoff/pending` as a `tool:` row: the
+  sign-off's equivalence proof stops at its CPU limit on the flattened top
+  and leaves five survivors undecided (25 of 30 caught, 26 needed).
+  `make mutant-traces` stands in for it and shows that each survivor leaves
+  every top output trace unchanged over all bench runs and three seeds.
   The row was tried again with signoff 1.6d in run n, at c4e10b1 and at
   d6e0714 (`--only mutants`, 609 s): the same 25 of 30, with the same five
   survivors undecided, each proof ending at the command's 20 s CPU limit.
-- No clean `make signoff` has run end to end yet. Run n built the cluster from an empty
-  build folder through the Makefile and signed it off. Run o continued that
-  build folder into the top. It found the top's clock tree still built on
-  the first ECO's cluster views, because the stage followed only the
-  cluster's abstract (fixed in edd1831), rebuilt it and routed the top.
-  Its ECO was still routing when run o was recorded. The earlier clean builds
-  (runs k, l and m) were cut short by the machine being replaced. Runs g
-  to j ran their late stages with the Makefile's recipe lines by hand, on
-  earlier stages' databases.
+- Icarus cannot read eight RTL files (a variable index into a packed
+  array's outer dimension), so the four-state run simulates Yosys's
+  elaboration of the RTL.
 - The cluster's mutant draw leaves survivors 1 and 19, which change no port
   (run n's record), and five in the control draw (93, 101, 102, 104 and
   108) that change no top port (testbench notes, "Mutants that no run can
