@@ -5,7 +5,9 @@ The machine was replaced again, with an empty build folder. We cloned
 d6e0714 and ran ``make -j2 signoff NUM_THREADS=8 TOP_THREADS=12`` from
 04:34. The cluster's stages took 8 threads as before, and the top's took
 12 (d6e0714), since the top's routing runs alone once the cluster is done.
-Later commits changed documents only.
+Two later commits changed the sign-off target (dfcb9c8, b713adc), and the
+build took them up when it was restarted during the top's trim (below).
+The others changed documents only.
 
 The cluster
 -----------
