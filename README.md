@@ -82,9 +82,10 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   and leaves five survivors undecided (25 of 30 caught, 26 needed).
   `make mutant-traces` stands in for it and shows that each survivor leaves
   every top output trace unchanged over all bench runs and three seeds.
-  The row was tried again with signoff 1.6d in run n, at c4e10b1 and at
-  d6e0714 (`--only mutants`, 609 s): the same 25 of 30, with the same five
-  survivors undecided, each proof ending at the command's 20 s CPU limit.
+  The row was tried again with signoff 1.6d in run n, at c4e10b1, at
+  d6e0714 (`--only mutants`, 609 s) and at 6be2489 (616 s): the same 25 of
+  30, with the same five survivors undecided, each proof ending at the
+  command's 20 s CPU limit.
 - Icarus cannot read eight RTL files (a variable index into a packed
   array's outer dimension), so the four-state run simulates Yosys's
   elaboration of the RTL.
