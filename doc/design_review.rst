@@ -59,8 +59,8 @@ records in runs/.
      - SRAM clock pins one stage above their interface registers, 30 to
        45 ps early
      - ``make checks-sram-hold`` (flat hold at every SRAM input) and
-       ``make checks-clock-tree`` (flat clock table). Open miss (run p):
-       every SRAM input meets hold (worst +4.4 ps at FF), but 50 SRAM clock
+       ``make checks-clock-tree`` (flat clock table). Open miss (run q):
+       every SRAM input meets hold (worst +6.5 ps at FF), but 49 SRAM clock
        pins lead their interface registers by less than 30 ps at SS, the
        cluster banks by 2.8 to 9.0 ps (signoff/pending, ``sram_hold``)
    * - DR-7
@@ -69,13 +69,13 @@ records in runs/.
      - 70 ps minimum input delay at the cluster ports, delay cells at the hub
      - cluster SDC (doc/integration.rst); ``make checks-boundary-hold``
        (flat hold at the cluster inputs of all four copies): passes in run
-       p, worst +15.6 ps at FF
+       q, worst +13.6 ps at FF
    * - DR-8
      - point feeds over the SRAM band gave 3.4% drop against a 2% share
      - serious
      - shares of 2.4% (top) and 0.6% (cluster), feeds along the M9 straps
      - locked limits; the sign-off's ir check and ``make checks-ir-shares``:
-       both pass in run p (2.05% at the top, 2.410% of 3% for both levels)
+       both pass in run q (2.05% at the top, 2.410% of 3% for both levels)
    * - DR-9
      - a collector for one pass would hold passes up
      - minor
@@ -105,8 +105,8 @@ records in runs/.
      - the clock table allowed 120 ps of skew and was for SS only
      - minor
      - one flat window at SS and FF
-     - ``make checks-clock-tree``: core skew 72.7 ps at SS and 72.3 ps at
-       FF, flat (run p)
+     - ``make checks-clock-tree``: core skew 75.4 ps at SS and 73.4 ps at
+       FF, flat (run q)
    * - DR-15
      - the throughput limit leaves 0.13% of pass slots
      - minor

@@ -295,6 +295,19 @@ cluster latency the target puts the top registers' mean near 574 ps. Run g's
 flat table has the top's latest registers about 40 ps after their mean, which
 would put them past the 600 ps insertion limit.
 
+The ECO also repairs hold at the core clock's input ports against the flat
+session's launch. The port budgets count from the register nearest the mean
+clock arrival of the registers in the session. Sign-off sees the cluster as a
+Liberty view and averages the top's registers only; the flat timing of
+``make checks`` averages the cluster's registers too, which arrive earlier
+(run p: 279.2 ps against 300.0 at FF), so its ports launch 11.5 ps earlier at
+FF and run p missed flat hold at seven of them. Once the route's extraction is
+read, the top's ECO (``flow/stibnite_cor_eco.tcl``) estimates the flat mean
+from the top's registers and each cluster pin's arrival plus the views'
+latency, and lowers the minimum input delay of the core clock's ports by the
+reference register's lead over it. Run q passed flat timing with this step
+(hold +2.8 ps at FF).
+
 Open points
 -----------
 

@@ -303,3 +303,14 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 80,859
      - 12,062.3
+   * - `q <2026-12-23-q-flat-port-hold.rst>`_
+     - c38b3c1
+     - stibnite_cor
+     - from run p's routed database: ECO with hold at the flat mean on the core clock's input ports, trim, patch (none), retrim, sign-off (OPEN: size, mutants); flat timing passes
+     - +3.1
+     - 0
+     - +3.1
+     - 0
+     - clean
+     - 80,882
+     - 12,063.9

@@ -10,29 +10,33 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed top level, run p](runs/images/stibnite_cor_routed_p.png)
+![routed top level, run q](runs/images/stibnite_cor_routed_q.png)
 
 **State: RTL frozen at b97347d, with one later change for a sign-off
 report (f821937, in the specification). Not signed off.** Run p is the
 first clean `make signoff` of both levels, from an empty build folder at
 d6e0714 (`make -j2 signoff NUM_THREADS=8 TOP_THREADS=12
-SIGNOFF_FLAGS=--record`, 4 h 50 min in all). The cluster ends
-`SIGNOFF PASS`. The top ends `SIGNOFF OPEN`, 26 passed: setup, hold, slew,
-clocks, IR drop, DRC and LVS pass at every corner in both modes, and size
-and mutants stand on pending rows. Of the project's own checks, flat
-timing (hold at input ports), the cluster budgets and DR-6 fail, and stand
-in `signoff/pending` with their figures. The open items are listed below.
+SIGNOFF_FLAGS=--record`, 4 h 50 min in all). Run q took the top again from
+its ECO at c38b3c1, with hold repair at the core clock's input ports
+counted from the flat mean clock arrival, through sign-off and the checks
+(1 h 41 min). The cluster ends `SIGNOFF PASS`. The top ends
+`SIGNOFF OPEN`, 26 passed: setup, hold, slew, clocks, IR drop, DRC and LVS
+pass at every corner in both modes, and size and mutants stand on pending
+rows. Of the project's own checks, flat timing now passes; the cluster
+budgets and DR-6 fail, and stand in `signoff/pending` with their figures.
+The open items are listed below.
 
 ## Targets and measured results
 
-All figures are from run p: `signoff run` on each level (extracted wires,
-clocks propagated, 5% derates and the limits' uncertainty) and `make
-checks` on both, unless another run is named.
+Top figures are from run q and cluster figures from run p (run q
+repeated the cluster's sign-off unchanged): `signoff run` on each level
+(extracted wires, clocks propagated, 5% derates and the limits'
+uncertainty) and `make checks` on both, unless another run is named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off) | +3.6 ps (SS, sign-off); +3.6 ps flat | met |
-| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.3 ps (FF, sign-off); flat -6.8 ps at FF and -0.6 ps at SS on input ports, +1.7 ps register to register | open (flat, in `signoff/pending`) |
+| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off) | +3.1 ps (SS, sign-off); +3.1 ps flat | met |
+| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.1 ps (FF, sign-off); +2.8 ps flat at FF, +9.2 ps at SS (run p: -6.8 ps flat on input ports) | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, sign-off) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 6 of 6 on RTL and both netlists (gatesim); sign-off's RTL simulation 21.2 s | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`) | open at the top, in `signoff/pending` as a tool row |
@@ -41,14 +45,14 @@ checks` on both, unless another run is named.
 | Cluster utilization | 53% at RTL freeze | 59.0% routed by sign-off, 58.5% by `make checks` (window 51% to 59%) | | open |
 | Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist | 136 chains of 220 to 268 flops, flushed through the routed netlists of both levels | met |
 | SLVT share | at most 28% of cells | 0.01% | 1.65%; 0.58% flat | met |
-| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 558.2 ps flat at SS | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off), 43.7 ps flat | 72.7 ps flat at SS | met |
-| Clock slew | 60 ps at TT (limits) | 37.4 ps | 35.1 ps | met |
-| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 305.5 ps, no pin over at any corner | met |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.43% | 5.44% | met |
+| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 560.7 ps flat at SS | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off), 43.7 ps flat | 75.4 ps flat at SS | met |
+| Clock slew | 60 ps at TT (limits) | 37.4 ps | 35.2 ps | met |
+| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 313.2 ps (`u_spine/smp_data[2]`), no pin over at any corner | met |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.43% | 5.45% | met |
 | Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.05% at a cluster's supply pins (bump feed) | met; both levels 2.410% of 3% |
-| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | sign-off port skew 37.9 ps (limit 50.9); 1,554 flat misses of the cluster budgets over the four placements | open |
-| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (153,933 markers of stock-block rules not judged) | met |
+| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | sign-off port skew 39.7 ps (limit 50.9); 1,562 flat misses of the cluster budgets over the four placements | open |
+| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (153,844 markers of stock-block rules not judged) | met |
 
 The top's size is the main open item of the RTL: the scheduler's per-entry
 state and search take 37,900 of the top's cells (runs a to d in runs/).
@@ -56,22 +60,22 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
 ## Open items
 
 - Top: sign-off passes every check but size and mutants, both on pending
-  rows. Setup is met by +3.6 ps at SS, on the scheduler's search from
-  `job_select[4]`, and hold by +3.3 ps at FF.
-- Flat hold (`make checks`, run p) misses by 6.8 ps at FF on seven input
-  port endpoints: functional scan inputs into scan flops and
-  `result_ready` into the collector. Sign-off passes the same paths. The
-  flat session counts each input delay from a register nearest the mean of
-  all registers, the cluster's included, which is clocked 31 ps before
-  sign-off's mean at FF, and the flow's repairs were judged on sign-off's
-  reference. The fix, a hold margin on the top's input ports in the ECO,
-  needs the top's ECO and the later stages again.
-- The cluster budgets fail (1,554 misses). The cluster's registers sit
+  rows. Setup is met by +3.1 ps at SS, on the scheduler's search from
+  `job_select[4]`, and hold by +3.1 ps at FF (run q).
+- Flat timing passes since run q (hold +2.8 ps at FF, setup +3.1 ps). The
+  flat session counts input delays from the mean of all registers, the
+  cluster's included, 11.5 ps before sign-off's at FF (run p's tables), so
+  the top's ECO repairs hold at the core clock's input ports against that
+  earlier launch, estimated from the cluster pins and the views' latency.
+  The ECO still chooses the budgets' reference register before it reads the
+  route's extraction (5.5 ps after the top's mean at FF in run q); trim and
+  patch choose as sign-off does. Moving that read would rerun both levels.
+- The cluster budgets fail (1,562 misses, run q). The cluster's registers sit
   276.7 ps after its pin at SS against the 200 ps of the integration notes
   (Clocks), spread over 43.7 ps against 16, and its banks lead their
   registers by 2.8 to 9.0 ps against 30 to 45. The trunk follows the
   cluster's real latency, so flat insertion and skew still pass.
-- DR-6: every SRAM input meets hold flat (worst +4.4 ps at FF), but 50 SRAM
+- DR-6: every SRAM input meets hold flat (worst +6.5 ps at FF, run q), but 49 SRAM
   clock pins lead their interface registers by less than the planned 30 ps
   at SS.
 - The cluster's setup margin is thin (+4.2 ps at SS, on the result return
