@@ -62,10 +62,11 @@ all later stages keep the specification's budgets. From the ECO's log::
 
 The estimate came within 1 ps of run p's flat table. The ECO reads its
 constraints before the extraction, so its reference register was chosen on
-arrivals without wires; with the wires it sits 5.5 ps after the top's mean
-at FF, and the 17.0 ps covers that too. On run p's routed database, a trial
-session of the same step (outside the build) put ten core-clock ports under
-hold, worst ``scan_in[19]`` at -44.8 ps at FF.
+arrivals without wires; with the wires it sits 6.2 ps after the top's mean
+at FF and 10.0 ps at SS (a session outside the build on the same
+database), and the 17.0 ps covers that too. On run p's routed database, a
+trial session of the same step (outside the build) put ten core-clock ports
+under hold, worst ``scan_in[19]`` at -44.8 ps (SS).
 
 Stages
 ------
@@ -172,7 +173,7 @@ What was not run
   25 of 30 and the same five survivors undecided at the proof's CPU limit.
 - The ECO still reads its constraints before the route's extraction, so
   its repairs of the other port budgets count from a reference register
-  chosen on arrivals without wires (5.5 ps after the top's mean at FF here).
+  chosen on arrivals without wires (6.2 ps after the top's mean at FF here).
   Trim and patch read the extraction first and choose as sign-off does.
   Changing the ECO's order would change the cluster's ECO too and rebuild
   both levels, and was not done in this run.

@@ -68,7 +68,7 @@ state and search take 37,900 of the top's cells (runs a to d in runs/).
   the top's ECO repairs hold at the core clock's input ports against that
   earlier launch, estimated from the cluster pins and the views' latency.
   The ECO still chooses the budgets' reference register before it reads the
-  route's extraction (5.5 ps after the top's mean at FF in run q); trim and
+  route's extraction (6.2 ps after the top's mean at FF in run q); trim and
   patch choose as sign-off does. Moving that read would rerun both levels.
 - The cluster budgets fail (1,562 misses, run q). The cluster's registers sit
   276.7 ps after its pin at SS against the 200 ps of the integration notes
