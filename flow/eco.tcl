@@ -25,7 +25,7 @@ proc worst_clock_slew {} {
     return $worst
 }
 
-read_extracted route
+read_routed_timing route
 set summary_before [timing_summary]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_before_drv.rpt
 

@@ -68,6 +68,16 @@ proc read_extracted {stage} {
     }
 }
 
+# The constraints are read again once a stage's extraction is in, so that the port budgets count
+# from the register nearest the mean arrival with the wires read, as sign-off chooses it. Until
+# run q the ECO kept the reference chosen when it opened the database, without wires: 6.2 ps
+# after the top's mean at FF and 10.0 at SS.
+proc read_routed_timing {stage} {
+    read_extracted $stage
+    set_flow_constraints
+    set_propagated_clock [all_clocks]
+}
+
 # WIRES
 # The router does not keep a routed database's wires apart from its own. In the ECO, a trial that
 # kept the unchanged nets' wires swept the whole block on every pass, and each retry doubled the

@@ -94,10 +94,11 @@ proc hold_core_inputs_at_flat_mean {} {
               [llength $ports] [expr {max(0.0, $lead_ps)}]]
 }
 
-# The route's extraction gives the arrivals; the repairs come after it.
+# The route's extraction and the constraints read after it give the arrivals and the reference;
+# the repairs come after both.
 proc flat_port_hold_after_extraction {command code result op} {
-    if {$code == 0 && [lindex $command 1] eq "route"} {
+    if {$code == 0} {
         hold_core_inputs_at_flat_mean
     }
 }
-trace add execution read_extracted leave flat_port_hold_after_extraction
+trace add execution read_routed_timing leave flat_port_hold_after_extraction

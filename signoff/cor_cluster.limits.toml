@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+# Planned size corrected at RTL freeze to 35,000 cells; the ceiling is twice the plan.
+cells = 70000
 
 [limits]
 ir_drop_pct = 0.6
@@ -23,3 +24,11 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Utilization 53% at RTL freeze: 4,233.6 um2 of synthesized cells and 2,809 um2 of banks give a
+# core of 13,288 um2. The window is 53.5% to 52.5% with the 1.08 um core margin.
+[[goal]]
+figure = "die_area_um2"
+min = 13650
+max = 13930

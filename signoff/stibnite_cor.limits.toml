@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Planned size corrected at RTL freeze to 62,000 cells; the ceiling is twice the plan.
+cells = 124000
 
 [limits]
 ir_drop_pct = 2.4
