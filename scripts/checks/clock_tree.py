@@ -66,13 +66,15 @@ def body(arguments):
             # Every pin of the hand-over table, one file per corner.
             full = Path(arguments.table_dir) / f"clock_arrivals_{corner}.tsv"
             full.parent.mkdir(parents=True, exist_ok=True)
-            lines = ["kind\tgroup\tpin\tearly_ps\tlate_ps"]
+            lines = ["kind\tgroup\tpin\tearly_ps\tlate_ps\tclock"]
             for row in sinks:
                 if row["kind"] in ("cluster_pin", "sram"):
-                    lines.append(f"{row['kind']}\t{owner(row['pin'])}\t{row['pin']}\t{row['early']:.2f}\t{row['late']:.2f}")
+                    lines.append(f"{row['kind']}\t{owner(row['pin'])}\t{row['pin']}\t{row['early']:.2f}\t{row['late']:.2f}"
+                                 f"\t{','.join(row['clocks'])}")
             for group in sorted(groups):
                 for pin, sink in sorted(groups[group].items()):
-                    lines.append(f"port_register\t{group}\t{pin}\t{sink['early']:.2f}\t{sink['late']:.2f}")
+                    lines.append(f"port_register\t{group}\t{pin}\t{sink['early']:.2f}\t{sink['late']:.2f}"
+                                 f"\t{','.join(sink['clocks'])}")
             full.write_text("\n".join(lines) + "\n")
 
         report.table(["corner", "clock", "sinks", "insertion ps", "skew ps", "latest sink"], figures)
