@@ -54,57 +54,138 @@ driver's delay into every arc.
 Clock latency
 ~~~~~~~~~~~~~
 
-One flat window holds for every register at both levels: every flop at
-450 ps from the ``core_clk`` pin at SS, all within 20 ps (12 ps at FF), SRAM
-clock pins 30 to 45 ps ahead of their own interface registers (18 to 30 ps at
-FF), insertion at most 600 ps and skew at most 100 ps.
+The specification sets two flat limits on ``core_clk``. Insertion is at most
+600 ps at SS to every flop and SRAM clock pin, and skew is at most 100 ps at
+SS and FF with the SRAM clock pins included. We split them at the cluster
+clock pin into a target for each group of sinks and keep a margin on each.
+Arrivals are taken midway between early and late, except for insertion,
+which is the late arrival.
 
-We split that window at the cluster clock pin:
+Two properties of the tree enter every figure below:
 
-.. list-table:: Cluster clock latency budget
+- The trunk leaves the ``core_clk`` pin on a driver of its own, beside the
+  root of the top's tree. A path between a hub register and a cluster
+  register therefore shares only the pin, and the flat hold reports give it
+  no clock reconvergence credit. The whole latency on both sides is the
+  non-common part.
+- The derated slews add to the derated cell and net delays. In run q a
+  sink's late arrival exceeds its early one by 12.2% to 15.1% of its midway
+  arrival, so we take 7.5% of a latency on each side of the midway arrival
+  (ε below) instead of the derates' 5%.
+
+Skew
+   We keep 20 ps of the limit, the step of one delay buffer that the ECO puts
+   ahead of a leaf. Every flop and SRAM clock pin then lies in one 80 ps
+   window at both corners. The top's registers take it as 40 ps either side
+   of their own mean. A cluster's registers stay within 25 ps of their mean,
+   and that mean within 15 ps of the top's, so they fall in the same window.
+   The 15 ps holds the trunk's tuning tolerance of 12 ps, half a hub delay
+   buffer's step, and half the spread of the four cluster pins.
+
+Insertion
+   We keep 30 ps of the limit, so the latest late arrival is 570 ps. The
+   latest sink lies at most 40 ps after the top's mean, and its late arrival
+   is 1 + ε times its midway arrival. The top's mean may thus reach
+   570 / 1.075 - 40 = 490 ps at SS, and a cluster's mean 505 ps.
+
+Split at the cluster pin
+   The trunk belongs to the top. Without a delay buffer at the hub, as built
+   in run q, it reaches the cluster pins at its floor of 196 ps at SS. A
+   cluster's mean is its pin's arrival plus its internal latency, so that
+   latency may be at most 505 - 196 = 309 ps at SS. A shorter one is matched
+   by delay buffers at the hub. A longer one can only be matched by delaying
+   the top's tree, which costs insertion and boundary OCV. FF has no
+   insertion limit, and its latencies follow the same tree.
+
+SRAM clock pins
+   The SRAM clock pins need no advance on their interface registers, because
+   hold repair meets the SRAM inputs (the specification, Clocks). They count
+   in the skew only. Every SRAM clock pin, banks included, is therefore held
+   to the top's window, which a bank meets when it stays within its
+   cluster's own window.
+
+.. list-table:: Clock latency targets and run q, ps
    :header-rows: 1
 
-   * - Budget
+   * - Target
      - SS
      - FF
-   * - cluster pin to its flops, mean
-     - 200 ps
-     - 120 ps
-   * - cluster flops around their mean
-     - within 16 ps
-     - within 10 ps
-   * - cluster pin to a bank clock pin
-     - 155 to 170 ps, and 30 to 45 ps ahead of the bank's registers
-     - 90 to 102 ps, and 18 to 30 ps ahead
-   * - top trunk to each cluster pin
-     - 250 ps
-     - set by the same trunk
-   * - the four cluster pins against each other
-     - within 4 ps
-     - within 2 ps
+     - Margin
+     - Run q, SS
+     - Run q, FF
+   * - every flop and SRAM clock pin, spread
+     - 80
+     - 80
+     - 20 of the skew limit
+     - 75.4
+     - 73.4
+   * - latest late arrival
+     - 570
+     -
+     - 30 of the insertion limit
+     - 560.7
+     -
+   * - top's register mean
+     - at most 490
+     -
+     - from insertion
+     - 482.4
+     - 299.3
+   * - top's registers, from their mean
+     - ±40
+     - ±40
+     - from skew
+     - -33.5 to +41.9
+     - -22.2 to +39.3
+   * - SRAM clock pins, from the top's mean
+     - ±40
+     - ±40
+     - from skew
+     - -19.1 to +35.7
+     - -26.4 to +30.4
+   * - trunk to each cluster pin
+     - its floor
+     - the same trunk
+     -
+     - 195.4 to 196.4
+     - 115.3 to 116.4
+   * - cluster pin to its registers' mean
+     - at most 309
+     - the same tree
+     - from insertion
+     - 276.6 to 276.9
+     - 164.3 to 164.5
+   * - cluster register mean, from the top's
+     - ±15
+     - ±15
+     - from skew
+     - -10.4 to -9.0
+     - -19.7 to -18.4
+   * - cluster registers, from their mean
+     - ±25
+     - ±25
+     - from skew
+     - -20.4 to +23.4
+     - -14.5 to +24.8
+   * - the four cluster pins, spread
+     - 4
+     - 4
+     - from skew
+     - 1.0
+     - 1.1
 
-The top's trunk delivers the four cluster pins at 450 - 200 = 250 ps at SS,
-so that the cluster's flops land on the flat 450 ps. The window of 20 ps is
-shared as 16 ps of spread inside a cluster and 4 ps between the four pins,
-which are equally far from the hub. At FF the same split gives 10 and 2 ps of
-the 12. Insertion then stays 150 ps below the 600 ps limit, and the bank
-advance matches the top's SRAMs, so that skew with SRAM pins included stays
-near 45 + 20 = 65 ps, under 100.
+Run q's figures come from its flat sessions (``make checks``). Run q meets
+the spread and insertion targets and misses two group targets:
 
-The first routed cluster (run e in runs/) misses this split. Its final views
-put its registers' mean 266.3 ps after its pin at SS and 155.3 ps at FF, and
-sign-off measures 40 ps of spread among them. The trunk reaches the cluster
-pins 233.6 ps after the top's clock pin by the placement estimate, against
-the 250 ps above, so the cluster's registers land near 500 ps, and the top's
-own tree is delayed to meet them.
-
-Those views, and run f's, were written from the final database without its
-extracted wires. Read with them, the cluster's registers sit 352.6 ps after
-its pin at SS and 213.6 ps at FF, not 275.4 and 160.7 ps, and the views' hold
-constraints at the scan inputs grow by about 90 ps at SS. Run f's top was
-balanced to the shorter figure, so by the corrected flat check its cluster
-registers land about 53 ps after the top's at SS, and the top's tree must be
-built again against the corrected views to close the split.
+- At SS, 39 of the top's registers lie beyond 40 ps after the top's mean.
+  They are SRAM interface registers of the code feeder's first memory
+  (``write_data``) and of the scheduler's request table (``sram_data``,
+  ``sram_address``).
+- At FF, every cluster's mean comes more than 15 ps before the top's. The
+  trunk is tuned at SS only, and from SS to FF the trunk and the cluster's
+  tree fall to 0.59 of their latency while the top's tree falls to 0.62. The
+  hub's registers, which hang on the top's tree, then arrive late against
+  the port registers (see Cluster ports).
 
 Top ports
 ---------
@@ -165,69 +246,164 @@ from the registers that the port meets.
 Cluster ports
 -------------
 
-Every cluster port is registered just inside the boundary, and the top's hub
-registers sit at the other end of each path. The budgets below count from the
-mean clock arrival at the cluster's port registers.
+Every cluster port is registered just inside the boundary. The hub's
+registers sit at the other end of each data path, and the scan ports run
+straight through the top to the chip's scan pins. The windows count from the
+mean clock arrival at the copy's registers, the reference that the cluster's
+constraints take.
 
-.. list-table::
+.. list-table:: Cluster port windows, ps after the mean
    :header-rows: 1
 
    * - Ports
-     - Input max / min
-     - Output max / min
+     - Mode
+     - Inputs arrive
+     - Outputs leave
    * - ``rst_n``, ``smp_*``, ``code_*``, ``issue_*``
-     - 450 / 70 ps
+     - both
+     - 70 to 450
      -
    * - ``ret_valid``, ``ret_data``
+     - both
      -
-     - leave at most 300 ps after the mean, and not before 20 ps after it
-       (output delay 718.25 / -20 ps)
-   * - ``scan_in``, ``scan_out`` (func)
-     - 450 / 70 ps
+     - 20 to 300 (output delay 718.25 / -20 ps)
+   * - ``scan_in``; ``scan_out``
+     - func
+     - 70 to 730
      - as ``ret_*``
-   * - ``scan_in``, ``scan_en``, ``scan_out`` (shift)
-     - 5,000 / 70 ps
-     - output delay 5,000 / -20 ps
+   * - ``scan_in``, ``scan_en``; ``scan_out``
+     - shift
+     - 70 to 5,000
+     - 20 to 5,000 (output delay 5,000 / -20 ps)
 
-Inputs, late edge
-   A hub-to-cluster path needs about 150 ps: the hub's clock-to-output, the
-   run from the hub to pins that face it across a 12 um channel, and the delay
-   cells that give the 70 ps minimum. With up to 20 ps of spread between hub
-   flops and cluster flops, 450 ps leaves the top about 280 ps of margin. The
-   cluster keeps ``1018 - 450 - 30 = 538`` ps, less the setup of its port
-   register, for a path that is a single input buffer and wire.
+The hub's port registers are clocked 0 to 10 ps after the mean of the copy's
+port registers, at SS and FF.
+
+Boundary paths
+~~~~~~~~~~~~~~
+
+Times here count from the copy's register mean. C is the flat latency, at
+most 505 ps at SS (see Clock latency) and 313 ps at FF, where run q's tree
+runs at 0.62 of its SS latency. A hub register is clocked h after the mean
+and a port register p, with p within the cluster's 25 ps. The SDFH flop's
+library hold t_h is at most 9.3 ps at SS and 6.7 ps at FF in run q's worst
+hold paths, and the hold uncertainty is 8 ps. Both ends of a path take ε of
+their whole latency, since they share only the clock pin.
 
 Inputs, early edge
-   A port register's hold sees 8 ps of uncertainty, 5% OCV on each side of
-   the 180 to 240 ps of latency after the hub tap at FF, and up to 40 ps of
-   spread between top flops and cluster flops. With 40 ps of minimum delay,
-   hold missed by 7 to 13 ps in the worst of the four placements. 70 ps turns
-   that into a margin of 17 to 23 ps. The top meets it with delay cells at the
-   hub launch, which cost no setup because the late edge has over 250 ps to
-   spare, and by launching within 10 ps after the mean cluster port clock at
-   FF.
+   The boundary as a whole needs p - h + ε(2C + p + h) + t_h + 8 of minimum
+   delay from the hub register's clock pin to the port register, 119.9 ps at
+   SS and 88.5 ps at FF for p = 25 and h = 0. The window splits it. A port
+   register needs its input no earlier than p + ε(C + p) + t_h + 8, less the
+   cluster's own delay from the pin, so at 70 ps the cluster covers 12 ps at
+   SS, and nothing at FF, with its input buffer and wire. The top delivers
+   the 70 ps after its own early OCV, so a hub register at h = 0 needs
+   70 + εC to the pin, 107.9 ps at SS and 93.5 ps at FF. Most of it is delay
+   cells at the hub launch, which fit in the late edge below.
 
-Outputs, late edge
-   A return beat leaves its register near the east edge, through a port
-   buffer, within 300 ps of the mean arrival. The output delay is
-   ``1018.25 - 300 = 718.25`` ps, of which the top spends about 150 ps on the
-   run to the hub's return registers, in the same way as on the way in.
+Inputs, late edge
+   Those delay cells take about 125 ps of the late edge, and at h = 10 the
+   hub's clock is ε(C + h) = 38.6 ps late at SS. About 275 ps of the 450
+   remain for the hub's clock-to-output and the run across the channel. The
+   cluster keeps 1018.25 - 30 - 450 = 538.25 ps, less 36 ps of early OCV on
+   its capture, for its input buffer and the register's setup.
 
 Outputs, early edge
-   The hub's return registers are clocked up to 10 ps after the mean cluster
-   port clock at FF, and an ASAP7 flop asks for up to about 10 ps of hold
-   there. A return output therefore must not change before 20 ps after the
-   mean, plus the 8 ps hold uncertainty: an output delay of -20 ps.
+   A hub return register needs the output no earlier than
+   h + ε(C + h) + t_h + 8, less the top's delay from the pin. We keep the
+   first cut's 20 ps, which run q's cluster meets with its clock-to-output
+   and port buffers alone. With h up to 10 ps, the top then keeps at least
+   45.9 ps from the cluster pin to each return register at SS and 28.9 ps at
+   FF. It pays for them with delay cells, which cost no setup, because the
+   late edge leaves the top 1018.25 - 30 - 300 = 688.25 ps.
 
-Scan
+Outputs, late edge
+   The cluster's return register, up to 25 ps after the mean and then
+   ε(C + 25) = 39.8 ps late at SS, drives its port buffer within the 300 ps.
+
+Hub window
+   The hub's launch and return registers share its leaves. A later hub moves
+   delay cells from the inputs to the returns, one for one, and an earlier
+   hub moves them back. The window of 10 ps bounds the delay cells on both
+   sides, and the four cluster pins take their spread out of it.
+
+Functional scan inputs
+   These paths have no hub register. The chip's budget (see Top ports) lets
+   the scan pins arrive 460 ps after the top's mean, which may lie 15 ps
+   after the cluster's. We split the rest of the cycle,
+   1018.25 - 30 - 460 - 15 = 513.25 ps, equally between the top's run up the
+   spine and the cluster's own path, so the window closes at 730 ps. The
+   first cut's 450 ps was taken from the hub's data inputs, and no top can
+   meet it, since the chip's budget spends 460 ps before the run up the
+   spine begins. The early edge is that of the other inputs.
+
+Shift scan ports
    The chip's scan pins have 4,000 ps outside the block. The top keeps
    1,000 ps for the run from the bottom pins up the spine to the cluster
    pins, about 150 um with buffers, so the cluster's scan inputs arrive at
    most 5,000 ps after the mean, and its outputs leave within
-   ``10000 - 5000 - 30`` ps. The minimum follows the functional ports.
+   ``10000 - 5000 - 30`` ps. The early edges follow the functional ports.
 
-The cluster's SDC holds its side of each budget at its own level. The top's
-side, and the budgets in all four placements, are judged by flat timing.
+The cluster's constraints still carry the first cut's 450 ps on the
+functional scan inputs, and run q was built with them. The 730 ps window
+takes effect there at the next rebuild of the cluster.
+
+Run q against the windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat check (``make checks``, ``cluster_budgets``) judges every window
+and clock target in all four placements, at SS and FF, in both modes. On
+run q it fails. The table gives the worst figure over copies, corners and
+modes. The driving side is the top for inputs and the cluster for outputs.
+
+.. list-table:: Run q, ps after the mean
+   :header-rows: 1
+
+   * - Ports
+     - Driving side, earliest / latest
+     - Receiving side, needs from / by
+   * - ``rst_n``, ``smp_*``, ``code_*``, ``issue_*``
+     - 46.0 / 443.8
+     - 14.2 / 795.8
+   * - ``ret_*``
+     - 36.6 / 287.4
+     - 85.4 / 864.6
+   * - ``scan_in``, func
+     - 21.9 / 651.2
+     - 8.8 / 813.2
+   * - ``scan_out``, func
+     - 42.9 / 267.4
+     - -42.3 / 374.9
+   * - ``scan_in``, shift
+     - 38.1 / 4,206.2
+     - 8.8 / 9,795.0
+   * - ``scan_out``, shift
+     - 42.9 / 267.4
+     - -26.2 / 5,831.7
+
+The hub's registers are clocked 4.8 to 36.6 ps after the port registers at
+SS and 12.9 to 35.3 ps at FF. Flat setup and hold pass on every one of these
+paths, so the misses below are of the budgets, not of timing:
+
+- Return outputs. The path runs from the copy's ``ret_*`` register through
+  its port buffer and the channel to ``u_spine/g_return[c].u_return``. The
+  hub's return registers are clocked late, and the top's part of the path
+  is the channel wire and one gate or hold buffer, 13.8 to 16.8 ps in the
+  three return paths of the flat hold report at FF. The top's hold repair
+  times the path against the cluster's timing view, whose outputs leave
+  later than the window's edge, so it puts in none of the delay that the
+  window asks for.
+- Hub registers. At FF the clusters run ahead of the top's tree (see Clock
+  latency), so every hub register lands after the window. At SS the hub's
+  leaves spread over three times the window.
+- Data inputs at FF. ``issue_*`` of ``u_cluster_0``, ``u_cluster_2`` and
+  ``u_cluster_3``, and ``code_valid`` of ``u_cluster_0`` and
+  ``u_cluster_2``, arrive before 70 ps. The top's hold repair sizes the hub
+  launch's delay cells against the view's hold checks, not against the
+  window.
+- Scan inputs in both modes arrive before 70 ps. They come from the chip's
+  pins, whose budget has no minimum delay, through the spine's buffers with
+  no delay cells.
 
 Resets
 ------

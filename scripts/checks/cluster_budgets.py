@@ -6,11 +6,11 @@ from tables import (CannotRun, check_estimates, propagated, clock_sinks, default
                     sram_advances, sram_of, session_dirs)
 
 # PORT BUDGETS
-# From the integration notes, Cluster ports: ps after the mean clock arrival at the cluster's
+# From the integration notes, Cluster ports: ps after the mean clock arrival at the copy's
 # registers. Inputs arrive within (earliest, latest); outputs leave within (earliest, latest).
 PORT_BUDGETS = {
     "func": [("rst_n", "input", 70, 450), ("smp_*", "input", 70, 450), ("code_*", "input", 70, 450),
-             ("issue_*", "input", 70, 450), ("scan_in*", "input", 70, 450),
+             ("issue_*", "input", 70, 450), ("scan_in*", "input", 70, 730),
              ("ret_*", "output", 20, 300), ("scan_out*", "output", 20, 300)],
     "shift": [("rst_n", "input", 70, 450), ("smp_*", "input", 70, 450), ("code_*", "input", 70, 450),
               ("issue_*", "input", 70, 450), ("scan_in*", "input", 70, 5000),
@@ -19,19 +19,17 @@ PORT_BUDGETS = {
 # Held by case analysis at the top in both modes, so no path crosses them.
 CONSTANT_PORTS = ["scan_en", "test_mode"]
 
-# CLOCK LATENCY BUDGETS
-# From the integration notes, Clock latency, in ps. The mean latencies from the cluster pin to its
-# flops and from the top's clock pin to the cluster pin carry no tolerance there, so they are
-# reported beside their budgets but not judged.
-CLOCK_BUDGETS = {
-    "ss": {"flop_spread": 16, "bank_latency": (155, 170), "bank_advance": (30, 45), "pin_spread": 4,
-           "pin_to_flops": 200, "trunk": 250},
-    "ff": {"flop_spread": 10, "bank_latency": (90, 102), "bank_advance": (18, 30), "pin_spread": 2,
-           "pin_to_flops": 120, "trunk": None},
-}
-# The hub's registers at the cluster ports are clocked no earlier than the mean clock of the
-# cluster's port registers, and at most 10 ps after it at FF (integration notes, Cluster ports).
-HUB_WINDOW = {"ff": (0, 10)}
+# CLOCK LATENCY TARGETS
+# From the integration notes, Clock latency, in ps of midway arrival unless named late.
+FLAT_WINDOW = 80                          # every core_clk flop and SRAM clock pin
+TOP_WINDOW = 40                           # about the top's register mean, every sink
+CLUSTER_OFFSET = 15                       # a copy's register mean against the top's
+CLUSTER_WINDOW = 25                       # a copy's registers about their own mean
+PIN_SPREAD = 4                            # the four cluster clock pins
+HUB_WINDOW = (0, 10)                      # hub port registers after the copy's port registers
+LATEST_LATE = {"ss": 570}                 # insertion
+TOP_MEAN = {"ss": 490}
+PIN_TO_REGISTERS = {"ss": 309}
 
 
 def budget_of(port, mode):
@@ -41,17 +39,33 @@ def budget_of(port, mode):
     return None
 
 
-def copy_means(sinks):
-    flops = {}
+def core_sinks(report, corner, sinks):
+    """Flops and SRAM clock pins of core_clk, by owner: {owner: {"flop": [rows], "sram": [rows]}}."""
+    groups = {}
     for row in sinks:
-        # A register without a clock edge has no latency to count; flat timing reports it.
-        if math.isinf(row["middle"]):
+        if row["kind"] not in ("flop", "sram") or "core_clk" not in row["clocks"]:
             continue
-        if row["kind"] == "flop" and "core_clk" in row["clocks"] and owner(row["pin"]) != "top":
-            flops.setdefault(owner(row["pin"]), []).append(row["middle"])
-    if len(flops) != 4:
-        raise CannotRun(f"found the flops of {len(flops)} cluster copies, not 4")
-    return flops
+        if math.isinf(row["middle"]) or math.isinf(row["late"]):
+            report.problem(f"{corner}: no core_clk edge reaches {row['pin']}")
+            continue
+        groups.setdefault(owner(row["pin"]), {"flop": [], "sram": []})[row["kind"]].append(row)
+    copies = sorted(name for name in groups if name != "top")
+    if len(copies) != 4 or "top" not in groups:
+        raise CannotRun(f"{corner}: core_clk sinks found in {', '.join(sorted(groups)) or 'nothing'}, "
+                        "not the top and four cluster copies")
+    for name, group in groups.items():
+        if not group["flop"]:
+            raise CannotRun(f"{corner}: no core_clk register in {name}")
+    return groups
+
+
+def mean(rows):
+    return sum(row["middle"] for row in rows) / len(rows)
+
+
+def copy_means(report, corner, sinks):
+    groups = core_sinks(report, corner, sinks)
+    return {name: mean(group["flop"]) for name, group in groups.items() if name != "top"}
 
 
 def check_ports(report, name, session, mode, means):
@@ -70,9 +84,12 @@ def check_ports(report, name, session, mode, means):
         if row["direction"] != direction:
             report.problem(f"{name} {row['copy']}/{row['port']}: an {row['direction']}, its budget is for an {direction}")
             continue
-        mean = means[row["copy"]]
+        if row["copy"] not in means:
+            raise CannotRun(f"{name}: port {row['copy']}/{row['port']} of no known cluster copy")
+        mean_arrival = means[row["copy"]]
         where = f"{name} {row['copy']}/{row['port']}"
-        figures = {key: number(row[key], where) - mean for key in ("arrival_max", "arrival_min", "required_max", "required_min")}
+        figures = {key: number(row[key], where) - mean_arrival
+                   for key in ("arrival_max", "arrival_min", "required_max", "required_min")}
         if any(math.isinf(value) for value in figures.values()):
             report.problem(f"{where}: not timed (no arrival or required time)")
             continue
@@ -97,8 +114,9 @@ def check_ports(report, name, session, mode, means):
         group["early"] = min(group["early"], early)
         group["allowed_late"] = min(group["allowed_late"], allowed_late)
         group["allowed_early"] = max(group["allowed_early"], allowed_early)
-    if not groups:
-        raise CannotRun(f"{name}: no cluster port was measured")
+    copies = {copy for copy, _ in groups}
+    if copies != set(means):
+        raise CannotRun(f"{name}: ports measured for {', '.join(sorted(copies)) or 'no copy'}, not all four copies")
     for (copy, pattern), group in sorted(groups.items()):
         earliest, latest = group["budget"]
         rows.append([name, copy, pattern, group["ports"], f"{earliest} to {latest}", fmt(group["early"]), fmt(group["late"]),
@@ -106,66 +124,104 @@ def check_ports(report, name, session, mode, means):
     return rows
 
 
-def check_clock(report, corner, session, sinks, flops):
-    budget = CLOCK_BUDGETS[corner]
+def outside(report, where, rows, centre, low, high, what):
+    """Reports the sinks of rows whose midway arrival lies outside centre + (low, high)."""
+    offsets = [(row["middle"] - centre, row["pin"]) for row in rows]
+    early = min(offsets)
+    late = max(offsets)
+    missed = [offset for offset in offsets if not low <= offset[0] <= high]
+    if missed:
+        worst = late if late[0] > high else early
+        report.problem(f"{where}: {len(missed)} {what} outside {low:+d} to {high:+d} ps, worst {worst[0]:+.1f} ps "
+                       f"at {worst[1]}")
+    return early[0], late[0]
+
+
+def check_clock(report, corner, session, sinks):
+    groups = core_sinks(report, corner, sinks)
+    copies = sorted(name for name in groups if name != "top")
     pins = {owner(row["pin"]): row["middle"] for row in sinks if row["kind"] == "cluster_pin"}
-    if sorted(pins) != sorted(flops):
-        raise CannotRun(f"{corner}: cluster clock pins found for {', '.join(sorted(pins))}")
+    if sorted(pins) != copies:
+        raise CannotRun(f"{corner}: cluster clock pins found for {', '.join(sorted(pins)) or 'no copy'}")
+    if any(math.isinf(arrival) for arrival in pins.values()):
+        raise CannotRun(f"{corner}: a cluster clock pin has no clock arrival")
+    for copy in copies:
+        if len(groups[copy]["sram"]) != 4:
+            raise CannotRun(f"{corner} {copy}: {len(groups[copy]['sram'])} bank clock pins, not 4")
+
+    # FLAT WINDOW AND INSERTION
+    every = [row for group in groups.values() for kind in ("flop", "sram") for row in group[kind]]
+    low = min(every, key=lambda row: row["middle"])
+    high = max(every, key=lambda row: row["middle"])
+    window = high["middle"] - low["middle"]
+    if window > FLAT_WINDOW:
+        report.problem(f"{corner}: flat window {window:.1f} ps from {low['pin']} to {high['pin']}, target {FLAT_WINDOW}")
+    latest = max(every, key=lambda row: row["late"])
+    if corner in LATEST_LATE and latest["late"] > LATEST_LATE[corner]:
+        report.problem(f"{corner}: latest late arrival {latest['late']:.1f} ps at {latest['pin']}, "
+                       f"target {LATEST_LATE[corner]}")
+
+    # TOP
+    top_mean = mean(groups["top"]["flop"])
+    if corner in TOP_MEAN and top_mean > TOP_MEAN[corner]:
+        report.problem(f"{corner}: the top's register mean is {top_mean:.1f} ps, target at most {TOP_MEAN[corner]}")
+    top_registers = outside(report, f"{corner} top", groups["top"]["flop"], top_mean, -TOP_WINDOW, TOP_WINDOW,
+                            "registers")
+    srams = [row for group in groups.values() for row in group["sram"]]
+    sram_offsets = outside(report, f"{corner} SRAMs", srams, top_mean, -TOP_WINDOW, TOP_WINDOW, "SRAM clock pins")
+    summary = [corner, "top", "-", fmt(top_mean), "-", f"{fmt(top_registers[0])} to {fmt(top_registers[1])}",
+               f"{fmt(sram_offsets[0])} to {fmt(sram_offsets[1])}", "-", "-", "-"]
+
+    # CLUSTER COPIES
     advances = sram_advances(session)
-    rows = []
-    for copy in sorted(flops):
-        mean = sum(flops[copy]) / len(flops[copy])
-        flop_spread = max(flops[copy]) - min(flops[copy])
-        banks = []
-        for row in sinks:
-            if row["kind"] == "sram" and owner(row["pin"]) == copy:
-                sram = sram_of(row["pin"])
-                banks.append((sram, row["middle"] - pins[copy], advances[sram][2]))
-        if len(banks) != 4:
-            raise CannotRun(f"{corner} {copy}: {len(banks)} bank clock pins, not 4")
-        if flop_spread > budget["flop_spread"]:
-            report.problem(f"{corner} {copy}: flops spread over {flop_spread:.1f} ps, budget {budget['flop_spread']}")
-        low, high = budget["bank_latency"]
-        for sram, latency, advance in banks:
-            if not low <= latency <= high:
-                report.problem(f"{corner} {sram}: {latency:.1f} ps from the cluster pin, budget {low} to {high}")
-            first, last = budget["bank_advance"]
-            if advance is None or not first <= advance <= last:
-                report.problem(f"{corner} {sram}: {fmt(advance)} ps ahead of its registers, budget {first} to {last}")
-        known = [bank[2] for bank in banks if bank[2] is not None]
-        rows.append([corner, copy, fmt(pins[copy]), fmt(mean - pins[copy]), fmt(flop_spread),
-                     f"{fmt(min(bank[1] for bank in banks))} to {fmt(max(bank[1] for bank in banks))}",
-                     f"{fmt(min(known))} to {fmt(max(known))}" if known else "-"])
-    # HUB LAUNCH
     middle = {row["pin"]: row["middle"] for row in sinks}
     cluster_side = {}
     hub_side = {}
     for row in read_rows(session / "port_registers.tsv", ["group", "port", "register_clock_pin"]):
         pin = row["register_clock_pin"]
-        if pin not in middle:
+        if pin not in middle or math.isinf(middle[pin]):
             raise CannotRun(f"{corner}: port register {pin} has no clock arrival")
-        if row["group"] in flops:
+        if row["group"] in copies:
             cluster_side.setdefault(row["group"], set()).add(pin)
         elif row["group"] == "hub":
             hub_side.setdefault(row["port"].split("/", 1)[0], set()).add(pin)
-    for row, copy in zip(rows, sorted(flops)):
+    rows = [summary]
+    for copy in copies:
+        registers = groups[copy]["flop"]
+        copy_mean = mean(registers)
+        offset = copy_mean - top_mean
+        if abs(offset) > CLUSTER_OFFSET:
+            report.problem(f"{corner} {copy}: register mean {offset:+.1f} ps from the top's, target within "
+                           f"{CLUSTER_OFFSET}")
+        latency = copy_mean - pins[copy]
+        if corner in PIN_TO_REGISTERS and latency > PIN_TO_REGISTERS[corner]:
+            report.problem(f"{corner} {copy}: registers {latency:.1f} ps after the cluster pin, target at most "
+                           f"{PIN_TO_REGISTERS[corner]}")
+        spread = outside(report, f"{corner} {copy}", registers, copy_mean, -CLUSTER_WINDOW, CLUSTER_WINDOW, "registers")
+        banks = groups[copy]["sram"]
+        bank_offsets = [row["middle"] - copy_mean for row in banks]
+        advance = [advances[sram_of(row["pin"])][2] for row in banks]
+        advance = [value for value in advance if value is not None]
+
+        # HUB LAUNCH
         if copy not in cluster_side or copy not in hub_side:
             raise CannotRun(f"{corner} {copy}: no port registers on one side of the boundary")
         port_mean = sum(middle[pin] for pin in cluster_side[copy]) / len(cluster_side[copy])
-        offsets = [middle[pin] - port_mean for pin in hub_side[copy]]
-        row.append(f"{fmt(min(offsets))} to {fmt(max(offsets))}")
-        if corner in HUB_WINDOW:
-            low, high = HUB_WINDOW[corner]
-            for pin in sorted(hub_side[copy]):
-                offset = middle[pin] - port_mean
-                if not low <= offset <= high:
-                    report.problem(f"{corner} {copy}: hub register {pin} is clocked {offset:+.1f} ps from the "
-                                   f"mean of the port registers, budget {low} to {high}")
+        hub = [(middle[pin] - port_mean, pin) for pin in sorted(hub_side[copy])]
+        for hub_offset, pin in hub:
+            if not HUB_WINDOW[0] <= hub_offset <= HUB_WINDOW[1]:
+                report.problem(f"{corner} {copy}: hub register {pin} is clocked {hub_offset:+.1f} ps from the "
+                               f"mean of the port registers, target {HUB_WINDOW[0]} to {HUB_WINDOW[1]}")
+        rows.append([corner, copy, fmt(pins[copy]), fmt(copy_mean), fmt(offset), f"{fmt(spread[0])} to {fmt(spread[1])}",
+                     f"{fmt(min(bank_offsets))} to {fmt(max(bank_offsets))}", fmt(latency),
+                     f"{fmt(min(advance))} to {fmt(max(advance))}" if advance else "-",
+                     f"{fmt(min(hub)[0])} to {fmt(max(hub)[0])}"])
 
     pin_spread = max(pins.values()) - min(pins.values())
-    if pin_spread > budget["pin_spread"]:
-        report.problem(f"{corner}: the four cluster clock pins spread over {pin_spread:.1f} ps, budget {budget['pin_spread']}")
-    return rows, pin_spread
+    if pin_spread > PIN_SPREAD:
+        report.problem(f"{corner}: the four cluster clock pins spread over {pin_spread:.1f} ps, target {PIN_SPREAD}")
+    figures = f"{corner} window {window:.1f} ps, latest late {latest['late']:.1f} ps, pins within {pin_spread:.1f} ps"
+    return rows, figures
 
 
 def body(arguments):
@@ -174,16 +230,15 @@ def body(arguments):
         sessions = session_dirs(arguments.sessions, names)
         report.line("cluster port and clock latency budgets in all four placements, flat")
         report.line("ports are measured at the cells just inside the cluster, against the mean midway clock "
-                    "arrival at that copy's flops")
+                    "arrival at that copy's registers")
         check_estimates(report, sessions, arguments.allow_estimate)
         propagated(sessions)
         report.line()
 
         port_rows = []
         for name in names:
-            mode = name.split("_")[0]
-            sinks = clock_sinks(sessions[name])
-            means = {copy: sum(values) / len(values) for copy, values in copy_means(sinks).items()}
+            mode, corner = name.split("_")
+            means = copy_means(report, name, clock_sinks(sessions[name]))
             port_rows += check_ports(report, name, sessions[name], mode, means)
         report.line("port budgets, ps after the mean (far side: what the other level allows)")
         report.table(["session", "copy", "ports", "n", "budget", "earliest", "latest", "far earliest", "far latest"],
@@ -191,24 +246,23 @@ def body(arguments):
         report.line()
 
         clock_rows = []
-        pin_spreads = []
+        figures = []
         for corner in ("ss", "ff"):
             session = sessions[f"func_{corner}"]
-            sinks = clock_sinks(session)
-            rows, pin_spread = check_clock(report, corner, session, sinks, copy_means(sinks))
+            rows, line = check_clock(report, corner, session, clock_sinks(session))
             clock_rows += rows
-            budget = CLOCK_BUDGETS[corner]
-            trunk = f", top clock pin to cluster pin budget {budget['trunk']}" if budget["trunk"] else ""
-            pin_spreads.append(f"{corner} {pin_spread:.1f} ps")
-            report.line(f"{corner}: cluster pin to flops budget {budget['pin_to_flops']}{trunk} (reported, not judged); "
-                        f"flop spread {budget['flop_spread']}, pin to bank {budget['bank_latency'][0]} to "
-                        f"{budget['bank_latency'][1]}, bank advance {budget['bank_advance'][0]} to "
-                        f"{budget['bank_advance'][1]}, four pins within {budget['pin_spread']}"
-                        + (f", hub launch {HUB_WINDOW[corner][0]} to {HUB_WINDOW[corner][1]} after the port registers"
-                           if corner in HUB_WINDOW else ""))
-        report.table(["corner", "copy", "pin", "pin to flops", "flop spread", "pin to banks", "bank advance", "hub launch"],
-                     clock_rows)
-        return f"{len(port_rows)} port groups in 4 sessions; cluster pins spread {', '.join(pin_spreads)}"
+            figures.append(line)
+        report.line(f"clock targets: every core_clk flop and SRAM clock pin within {FLAT_WINDOW} ps, and within "
+                    f"{TOP_WINDOW} ps of the top's register mean; each copy's register mean within {CLUSTER_OFFSET} ps "
+                    f"of the top's, its registers within {CLUSTER_WINDOW} ps of their own mean; four pins within "
+                    f"{PIN_SPREAD} ps; hub registers {HUB_WINDOW[0]} to {HUB_WINDOW[1]} ps after the port registers; "
+                    f"at SS latest late arrival {LATEST_LATE['ss']} ps, top mean at most {TOP_MEAN['ss']} ps, "
+                    f"cluster pin to register mean at most {PIN_TO_REGISTERS['ss']} ps")
+        report.line("ps of midway arrival; offsets are from the copy's register mean, SRAMs of the top row from the "
+                    "top's mean; bank advance on its registers and cluster pin to registers at FF are reported, not judged")
+        report.table(["corner", "group", "pin", "mean", "from top", "registers", "SRAM pins", "pin to registers",
+                      "bank advance", "hub launch"], clock_rows)
+        return f"{len(port_rows)} port groups in 4 sessions; " + "; ".join(figures)
     return check
 
 
