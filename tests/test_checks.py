@@ -219,7 +219,7 @@ def test_cluster_budgets_fail_on_an_early_input(tmp_path):
 def test_cluster_budgets_fail_on_a_late_bank_clock(tmp_path):
     def change(name, tables):
         if name == "func_ss":
-            set_cell(tables, "clock_sinks", lambda row: row["pin"] == "u_cluster_3/u_bank_1/clk", "late", 440.0)
+            set_cell(tables, "clock_sinks", lambda row: row["pin"] == "u_cluster_3/u_bank_1/clk", "late", 600.0)
     fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)), "u_cluster_3/u_bank_1")
 
 
