@@ -56,13 +56,15 @@ records in runs/.
      - hold at the 1,242 SRAM inputs needed 15 to 22% of the top's area in
        buffers
      - serious
-     - SRAM clock pins one stage above their interface registers, 30 to
-       45 ps early
-     - ``make checks-sram-hold`` (flat hold at every SRAM input) and
-       ``make checks-clock-tree`` (flat clock table). Open miss (run q):
-       every SRAM input meets hold (worst +6.5 ps at FF), but 49 SRAM clock
-       pins lead their interface registers by less than 30 ps at SS, the
-       cluster banks by 2.8 to 9.0 ps (signoff/pending, ``sram_hold``)
+     - planned as SRAM clock pins one stage above their interface registers,
+       30 to 45 ps early. The advance was not built and is no longer
+       required. In run q hold repair met every SRAM input with hold buffers
+       at 5.45% of the top's cell area and 3.43% of the cluster's, so the
+       failing case did not arise
+     - ``make checks-sram-hold`` (flat hold at every SRAM input at SS and FF
+       in both modes, with each clock pin's lead over its interface
+       registers given as a figure): passes on run q's flat sessions, worst
+       +6.5 ps at FF. ``make checks-layout-counts`` (hold-buffer shares)
    * - DR-7
      - boundary hold short by 7 to 13 ps on about 440 cluster inputs
      - serious

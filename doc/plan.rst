@@ -237,9 +237,11 @@ window holds for every register at both levels:
      - 100 ps
      - 100 ps
 
-SRAM clock pins hang on the register tree, one stage above their interface
-registers, so that they arrive early by the advance above. The advance meets
-the SRAM inputs' 50 ps hold without delay cells.
+SRAM clock pins hang on the register tree. The SRAM row of the table is the
+first cut's advance, which is no longer required. Hold repair meets the SRAM
+inputs' 50 ps hold at both corners with the hold buffers well inside their
+limits (design review, DR-6), and the flat check reports each SRAM clock
+pin's lead over its interface registers without judging it.
 
 Port budgets at the top count from the mean clock arrival at the port
 registers. The result outputs thus have ``1018 - 30 - 460 = 528`` ps from

@@ -239,12 +239,20 @@ def test_sram_hold_fails_on_one_pin(tmp_path):
     fails(judge("sram_hold", write_sessions(tmp_path / "flat", change)), "u_sram_4/ce_in: hold slack -0.4")
 
 
-def test_sram_hold_fails_without_the_clock_advance(tmp_path):
+def test_sram_hold_reports_a_late_sram_clock_without_judging_it(tmp_path):
     def change(name, tables):
         if name == "func_ff":
             set_cell(tables, "clock_sinks", lambda row: row["pin"] == "u_sram_7/clk", "early", 265.0)
             set_cell(tables, "clock_sinks", lambda row: row["pin"] == "u_sram_7/clk", "late", 275.0)
-    fails(judge("sram_hold", write_sessions(tmp_path / "flat", change)), "ff u_sram_7")
+    result = judge("sram_hold", write_sessions(tmp_path / "flat", change))
+    passes(result)
+    assert "+0.0 to +24.0 ps at FF" in verdict(result)
+
+
+def test_sram_hold_fails_without_the_register_table(tmp_path):
+    sessions = write_sessions(tmp_path / "flat")
+    (sessions / "func_ss" / "sram_registers.tsv").unlink()
+    fails(judge("sram_hold", sessions), "cannot run", "sram_registers.tsv")
 
 
 def test_boundary_hold_fails_in_one_copy(tmp_path):
