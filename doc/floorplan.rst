@@ -19,18 +19,25 @@ Cluster
 Size
 ~~~~
 
-The first synthesis gave 32,274 cells and 4,071 um2 of standard cells,
-including 4,432 flops and 106 clock gates. The banks take
-4 x 16.72 x 42.0 = 2,809 um2. At the specification's 53% the core needs
+The cluster's outline is sized for the specification's 53% at RTL freeze,
+taken as the synthesized cells and the banks over the core. The synthesis of
+the frozen RTL (run p, kept by run q) gave 4,233.6 um2 of standard cells, and
+the banks take 4 x 16.72 x 42.0 = 2,809 um2. The core then needs
 
-   (4,071 + 2,809) / 0.53 = 12,981 um2.
+   (4,233.6 + 2,809) / 0.53 = 13,288 um2.
 
-We keep the proportions of the specification's first cut and round up to the grid: a die of
-127.008 x 108.0 um and a core of 124.848 x 105.84 = 13,214 um2. With the tap
-cells the floorplan holds 52.5%. The scan flops add 0.073 um2 each, which
-brings the placed design to about 55%. Per unit, an engine is about 9,700
-cells (correlator 2,900, NCO with its code window 3,700, squarer 1,000), the
-swap controller 2,200, and the port registers and bank interface 1,100.
+The specification's limits hold the die between 13,650 and 13,930 um2,
+which is 52.5% to 53.5% with the 1.08 um core margin. We keep the outline
+drawn from the first synthesis, a die of 127.008 x 108.0 um (13,716.9 um2)
+with a core of 124.848 x 105.84 = 13,213.9 um2, because it lies inside that
+goal. It puts the cluster at 53.3% at RTL freeze.
+
+The flow adds cells that this figure leaves out, chiefly scan flops (SDFHx1
+is 0.073 um2 larger than DFFHQNx1), placement buffers and hold buffers. Run
+q's sign-off gives 59.0% for the routed cluster. The floorplan check in CI
+holds the figure at RTL freeze to 53% within half a point, on the globally
+placed database and the synthesized netlist beside it. The cell counts per
+unit are in the specification ("Sizes").
 
 Banks
 ~~~~~

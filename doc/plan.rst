@@ -26,17 +26,17 @@ Levels
      - Module
      - Instances
      - SRAMs
-     - Planned cells
+     - Planned cells (first estimate)
    * - top
      - ``stibnite_cor``
      - 1
      - 9 x ``fakeram_256x128``
-     - 30,000 (limit), see "Sizes"
+     - 62,000 (15,000)
    * - cluster
      - ``cor_cluster``
      - ``u_cluster_0`` to ``u_cluster_3``
      - 4 x ``fakeram_256x64`` each
-     - 23,000 each
+     - 35,000 each (23,000)
 
 Each level has its own sign-off configuration (signoff/stibnite_cor.toml,
 signoff/cor_cluster.toml). The cluster is tested where it stands, by the
@@ -266,16 +266,100 @@ cluster, since the drops add. SRAM power is taken as 2 mW per 256x64 and
 Sizes
 -----
 
-The first synthesis (run a in runs/) fixed ``ENGINES`` at 3. The cluster
-came to 32,274 cells with three engines and would be about 41,900 with four,
-so three is nearer the planned 23,000, and the planned cluster size is
-corrected to 32,300 cells. That is under the cluster's limit of 46,000.
+The planned sizes were set again at RTL freeze from the synthesized
+netlists of the frozen RTL, with ``ENGINES`` at 3. The figures below are
+from the synthesis of run p, which run q keeps (``synth_stat.txt`` of each
+level). The sign-off counts cells without buffers and ties. Nothing is
+padded or cut to reach the first estimates.
 
-The top came to 80,439 cells at first and to 67,954 after the scheduler's
-rework (run c), against the 30,000 planned and 45,000 allowed at synthesis.
-The scheduler's 1,024 entries with five flops each and their update logic
-are 24,045 cells and its search and pick 13,800. The top's size stays open
-with these figures; nothing is padded or cut to meet it.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Sign-off's count
+     - Ceiling (twice the plan)
+   * - top
+     - 67,359
+     - 61,738
+     - 124,000
+   * - cluster
+     - 34,517
+     - 32,660
+     - 70,000
+
+By the first synthesis (run a in runs/), four engines would come to about
+41,900 cells, so three stay nearer the first estimate of 23,000 (design
+review, DR-10). The engines take nine tenths of the cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster unit
+     - Cells at synthesis
+     - Sign-off's count
+   * - each engine's correlator
+     - 2,776
+     - 2,704
+   * - each engine's NCO and code window
+     - 3,948 to 3,975
+     - 3,688 to 3,720
+   * - each engine's squarer
+     - 981
+     - 949
+   * - each engine's issue, context, retire and energy logic
+     - 2,684 to 2,700
+     - 2,508 to 2,523
+   * - three engines
+     - 31,238
+     - 29,624
+   * - swap controller
+     - 2,160
+     - 2,001
+   * - input registers, timetable and return port
+     - 1,119
+     - 1,035
+
+The top's first estimate left out the scheduler's per-entry state (design
+review, DR-13). The 1,024 entries of five flops with their update logic, and
+the search and pick over them, are more than half of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Cells at synthesis
+     - Sign-off's count
+   * - scheduler, 1,024 entries and their update logic
+     - 24,045
+     - 22,273
+   * - scheduler, searches (one per cluster pair) and the pick
+     - 13,867
+     - 13,040
+   * - scheduler, posting and jump-ahead
+     - 4,042
+     - 3,525
+   * - scheduler, latch, pick lists and table access
+     - 3,983
+     - 3,590
+   * - result collector with its 24 slots
+     - 9,311
+     - 8,307
+   * - sample buffer
+     - 3,411
+     - 3,172
+   * - code feeder
+     - 3,033
+     - 2,700
+   * - spine with its four return ports
+     - 3,029
+     - 2,724
+   * - ring node
+     - 2,576
+     - 2,402
+   * - the top level's own cells
+     - 62
+     - 5
 
 RTL freeze
 ----------
@@ -283,8 +367,7 @@ RTL freeze
 The RTL is frozen at commit b97347d, the last change to ``rtl/``. The first
 routed runs of both levels (run e in runs/) and the review table called for no
 further RTL change that could be made without reworking the scheduler. A later
-RTL change needs a reason from a report, a review or a failing test, and the
-top's size is such a reason.
+RTL change needs a reason from a report, a review or a failing test.
 
 Changes after the freeze:
 

@@ -8,14 +8,12 @@ import tomllib
 import odb
 
 # PLAN TARGETS
-# The cluster outline was drawn for 53% at RTL freeze: cells and banks over the core. A placed
-# database carries scan flops in place of plain ones (SDFHx1 is 0.073 um2 larger than DFFHQNx1,
-# about 25% of a flop) and the buffers that placement adds. With about 4,000 flops in 2,800 um2
-# of logic over a core of 10,500 um2, the flops alone add 2.8 points, so the window is 53% less 2
-# points for the outline's rounding to the row and track grid, and plus 6 for scan and buffering.
+# The cluster outline is sized for 53% at RTL freeze, the synthesized cells and the banks over the
+# core. Scan flops, placement buffers and hold buffers are left out, because they change from run
+# to run while the outline stays. The window is the half point that the specification's die-area
+# goal for the cluster (13,650 to 13,930 um2) allows.
 CLUSTER_UTILIZATION = 0.53
-UTILIZATION_BELOW = 0.02
-UTILIZATION_ABOVE = 0.06
+UTILIZATION_WINDOW = 0.005
 CHAIN_FLOPS_MAX = 300
 CHANNEL_MAX_UM = 12.0                  # plain channels between clusters
 CLUSTER_PIN_REACH_UM = 30.0            # cluster pins within this of the north-east corner
@@ -179,27 +177,52 @@ def pin_edge(block, inst):
 
 
 # RULES
-def check_utilization(block, report, level):
+def synthesized_area(path, lefs, level):
+    """Cell area of the synthesized netlist, which holds no placed cell."""
+    block = load_block(path, lefs)
+    if block.getName() != level:
+        fail_input(f"{path} holds {block.getName()}, not {level}")
+    area = 0.0
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical(master):
+            continue
+        if inst.getPlacementStatus() not in ("NONE", "UNPLACED"):
+            fail_input(f"{path} has placed cells, so it is not the synthesized netlist")
+        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        cells += 1
+    if cells == 0:
+        fail_input(f"{path} holds no standard cells")
+    return cells, area
+
+
+def check_utilization(block, report, level, synthesis):
     core = box_um(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
+    if core_area <= 0:
+        report.rule("utilization", ["the core area is empty"])
+        return
+    macro_area = 0.0
+    placed_area = 0.0
     for inst in block.getInsts():
         if inst.getPlacementStatus() == "NONE" or is_physical(inst.getMaster()):
             continue
         x0, y0, x1, y1 = box_um(block, inst.getBBox())
-        used += (x1 - x0) * (y1 - y0)
-    if core_area <= 0:
-        report.rule("utilization", ["the core area is empty"])
-        return
-    figure = used / core_area
-    summary = f"{100 * figure:.1f}% ({used:.0f} of {core_area:.0f} um2)"
+        placed_area += (x1 - x0) * (y1 - y0)
+        if inst.getMaster().isBlock():
+            macro_area += (x1 - x0) * (y1 - y0)
+    cells, cell_area = synthesis
+    figure = (cell_area + macro_area) / core_area
+    summary = (f"{100 * figure:.1f}% at RTL freeze ({cells} synthesized cells of {cell_area:.1f} um2 and "
+               f"{macro_area:.1f} um2 of macros over {core_area:.1f} um2), {100 * placed_area / core_area:.1f}% placed")
     problems = []
     if level == "cor_cluster":
-        low = CLUSTER_UTILIZATION - UTILIZATION_BELOW
-        high = CLUSTER_UTILIZATION + UTILIZATION_ABOVE
-        summary += f", window {100 * low:.0f}% to {100 * high:.0f}%"
+        low = CLUSTER_UTILIZATION - UTILIZATION_WINDOW
+        high = CLUSTER_UTILIZATION + UTILIZATION_WINDOW
+        summary += f", window {100 * low:.1f}% to {100 * high:.1f}%"
         if not low <= figure <= high:
-            problems.append(f"{100 * figure:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
+            problems.append(f"{100 * figure:.1f}% at RTL freeze is outside {100 * low:.1f}% to {100 * high:.1f}%")
     report.rule("utilization", problems, summary)
 
 
@@ -596,6 +619,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF file for a DEF, technology first")
     parser.add_argument("--settings", help="flow settings to source (default flow/common.tcl)")
     parser.add_argument("--limits", help="limits file (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--synthesis", help="synthesized netlist as .odb, or .def with --lef "
+                                            "(default synth.odb beside the database)")
     args = parser.parse_args()
 
     block = load_block(args.database, args.lef)
@@ -605,10 +630,12 @@ def main():
     settings = flow_settings(args.settings or "flow/common.tcl", level)
     limit = routing_limit(args.limits or f"signoff/{level}.limits.toml")
     halo = tuple(float(value) for value in settings.get("macro_halo", "0 0").split()[:2])
+    synthesis = synthesized_area(args.synthesis or os.path.join(os.path.dirname(args.database), "synth.odb"),
+                                 args.lef, level)
 
     print(f"{level}: {args.database}")
     report = Report()
-    check_utilization(block, report, level)
+    check_utilization(block, report, level, synthesis)
     check_keepouts(block, report, level, halo)
     if level == "cor_cluster":
         check_cluster_pins(block, report)

@@ -19,7 +19,7 @@ BANK_SIZE = (16720, 42000)
 HALO = 2000
 CHAINS = 20
 CHAIN_FLOPS = 10
-LOGIC_CELLS = 5045                     # CKINVDCx20 cells that bring the core to about 54%
+LOGIC_CELLS = 4881                     # CKINVDCx20 cells that bring the core to 53% at synthesis
 
 
 def row_spans(y, uncut):
@@ -125,10 +125,25 @@ def cluster_def(west_pin=None, uncut_rows=False, loose_flop=None):
     return "\n".join(lines)
 
 
-def run_check(tmp_path, text, settings=SETTINGS):
+def synthesized_def(extra_cells=0):
+    """The cluster's synthesized netlist, unplaced, with plain flops and no placement buffers."""
+    cells = [(f"bank_{index}", "fakeram_256x64") for index in range(len(BANKS))]
+    cells += [(f"flop_{chain}_{flop}", "DFFHQNx1_ASAP7_75t_R") for chain in range(CHAINS) for flop in range(CHAIN_FLOPS)]
+    cells += [(f"logic_{index}", "CKINVDCx20_ASAP7_75t_R") for index in range(LOGIC_CELLS + extra_cells)]
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN cor_cluster ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"COMPONENTS {len(cells)} ;"]
+    lines += [f"- {name} {master} ;" for name, master in cells]
+    lines += ["END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def run_check(tmp_path, text, settings=SETTINGS, synthesis=None):
     path = tmp_path / "cor_cluster.def"
     path.write_text(text)
-    command = ["openroad", "-python", str(ROOT / "scripts/check_floorplan.py"), "--settings", str(settings)]
+    synthesized = tmp_path / "synth.def"
+    synthesized.write_text(synthesis if synthesis is not None else synthesized_def())
+    command = ["openroad", "-python", str(ROOT / "scripts/check_floorplan.py"), "--settings", str(settings),
+               "--synthesis", str(synthesized)]
     for lef in LEFS:
         command += ["--lef", str(lef)]
     command.append(str(path))
@@ -172,6 +187,18 @@ def test_unlimited_routing_fails(tmp_path):
     result = run_check(tmp_path, cluster_def(), settings)
     assert failed_rules(result) == ["routing layers"], result.stdout
     assert "sets no max_routing_layer" in result.stdout
+
+
+def test_utilization_off_the_synthesis_fails(tmp_path):
+    result = run_check(tmp_path, cluster_def(), synthesis=synthesized_def(extra_cells=200))
+    assert failed_rules(result) == ["utilization"], result.stdout
+    assert "at RTL freeze is outside 52.5% to 53.5%" in result.stdout
+
+
+def test_placed_database_as_synthesis_fails(tmp_path):
+    result = run_check(tmp_path, cluster_def(), synthesis=cluster_def())
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "it is not the synthesized netlist" in result.stdout
 
 
 def test_missing_database_fails(tmp_path):
