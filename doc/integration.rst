@@ -184,9 +184,10 @@ and below in run q.
 tree builder gives it a tree of its own in the ring node at the band's left
 end.
 
-The clock reference of the hand-off is the generated table "Stibnite-COR
-clock arrivals" (section Summary). It gives the arrival at every cluster
-clock pin, SRAM clock pin and port register at SS and FF. The budgets that
+The clock reference of the hand-off is the generated "Stibnite-COR clock
+arrival table" (sections Insertion and skew, and Group arrivals). It gives
+the arrival at every cluster clock pin, SRAM clock pin and port register at
+SS and FF. The budgets that
 these arrivals are held to are in Clock latency and Cluster ports below.
 
 The cluster's timing views are written with ``TIMING_VIEWS`` set in the
