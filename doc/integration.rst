@@ -222,9 +222,19 @@ Skew
    ahead of a leaf. Every flop and SRAM clock pin then lies in one 80 ps
    window at both corners. The top's registers take it as 40 ps either side
    of their own mean. A cluster's registers stay within 25 ps of their mean,
-   and that mean within 15 ps of the top's, so they fall in the same window.
-   The 15 ps holds the trunk's tuning tolerance of 12 ps, half a hub delay
-   buffer's step, and half the spread of the four cluster pins.
+   and that mean within 15 ps of the top's at SS and at FF, so they fall in
+   the same window.
+
+Corners
+   The trunk is tuned at SS, but the trees do not scale alike. From SS to FF
+   the top's registers fall to 0.620 of their latency in run q, while the
+   trunk and the cluster's tree fall to 0.592 to 0.593. A cluster that lies
+   o after the top's mean at SS therefore lies about 0.593 o - 13.2 ps after
+   it at FF. To keep both corners within 15 ps, the trunk must put every
+   cluster's mean between -2.5 and +15 ps from the top's at SS. The lower
+   end is that of the copy that scales least. This range is the SS target,
+   and the trunk's tuning has to fit in it with half the spread of the four
+   cluster pins.
 
 Insertion
    We keep 30 ps of the limit, so the latest late arrival is 570 ps. The
@@ -300,9 +310,9 @@ SRAM clock pins
      - 276.6 to 276.9
      - 164.3 to 164.5
    * - cluster register mean, from the top's
+     - -2.5 to +15
      - ±15
-     - ±15
-     - from skew
+     - from skew, over both corners
      - -10.4 to -9.0
      - -19.7 to -18.4
    * - cluster registers, from their mean
@@ -318,18 +328,22 @@ SRAM clock pins
      - 1.0
      - 1.1
 
-Run q's figures come from its flat sessions (``make checks``). Run q meets
-the spread and insertion targets and misses two group targets:
+Run q's figures come from its flat sessions (``make checks``). The check
+judges the clock targets on the ``func`` sessions and requires the ``shift``
+sessions to give the same arrival, within 0.1 ps, at every sink. Case
+analysis on ``scan_en`` and ``test_mode`` reaches no clock path, so a
+difference would mean a broken session. In run q the two modes agree at all
+32,603 sinks.
+
+Run q meets the spread and insertion targets and misses two group targets:
 
 - At SS, 39 of the top's registers lie beyond 40 ps after the top's mean.
   They are SRAM interface registers of the code feeder's first memory
   (``write_data``) and of the scheduler's request table (``sram_data``,
   ``sram_address``).
-- At FF, every cluster's mean comes more than 15 ps before the top's. The
-  trunk is tuned at SS only, and from SS to FF the trunk and the cluster's
-  tree fall to 0.59 of their latency while the top's tree falls to 0.62. The
-  hub's registers, which hang on the top's tree, then arrive late against
-  the port registers (see Cluster ports).
+- Every cluster's mean lies below the SS range. The clock-tree stage aimed
+  the trunk at the top's mean, and the corner divergence above then puts
+  each cluster 18.4 to 19.7 ps ahead of the top's mean at FF.
 
 Top ports
 ---------
@@ -416,7 +430,7 @@ constraints take.
    * - ``ret_valid``, ``ret_data``
      - both
      -
-     - 20 to 300 (output delay 718.25 / -20 ps)
+     - 20 to 300
    * - ``scan_in``; ``scan_out``
      - func
      - 70 to 730
@@ -424,58 +438,78 @@ constraints take.
    * - ``scan_in``, ``scan_en``; ``scan_out``
      - shift
      - 70 to 5,000
-     - 20 to 5,000 (output delay 5,000 / -20 ps)
+     - 20 to 4,970
 
-The hub's port registers are clocked 0 to 10 ps after the mean of the copy's
-port registers, at SS and FF.
+Hub window
+   A hub register is clocked h after the copy's register mean, and h must
+   lie between 0 and 10 ps at FF (Design review, DR-7). We count h from the
+   same mean as the windows. In run q the port registers' own mean lies
+   1.0 ps after it at SS and 3.7 ps at FF. The hub registers hang on the
+   top's tree and fall to 0.621 of their latency from SS to FF, faster than
+   the cluster's registers (see Clock latency, Corners), so a hub register
+   gains 13.2 to 13.7 ps on the copy's registers. No hub register can
+   therefore lie within 0 to 10 ps at both corners. The window holds at FF,
+   and at SS it corresponds to h between -22.0 and -5.2 ps, which the paths
+   below use.
+
+   The hub's launch and return registers share its leaves. A later hub moves
+   delay cells from the inputs to the returns, one for one, and an earlier
+   hub moves them back. The window bounds the delay cells on both sides, and
+   the four cluster pins take their spread out of it.
 
 Boundary paths
 ~~~~~~~~~~~~~~
 
-Times here count from the copy's register mean. C is the flat latency, at
-most 505 ps at SS (see Clock latency) and 313 ps at FF, where run q's tree
-runs at 0.62 of its SS latency. A hub register is clocked h after the mean
-and a port register p, with p within the cluster's 25 ps. The SDFH flop's
-library hold t_h is at most 9.3 ps at SS and 6.7 ps at FF in run q's worst
-hold paths, and the hold uncertainty is 8 ps. Both ends of a path take ε of
-their whole latency, since they share only the clock pin.
+C is the flat latency, at most 505 ps at SS (see Clock latency) and 313 ps
+at FF, where the top's tree runs at 0.62 of its SS latency. A port register
+is clocked p after the mean, with p within the cluster's 25 ps. The SDFH
+flop's library hold t_h is at most 9.3 ps at SS and 6.7 ps at FF in run q's
+worst hold paths, and the hold uncertainty is 8 ps. Both ends of a path take
+ε of their whole latency, since they share only the clock pin.
 
 Inputs, early edge
    The boundary as a whole needs p - h + ε(2C + p + h) + t_h + 8 of minimum
-   delay from the hub register's clock pin to the port register, 119.9 ps at
-   SS and 88.5 ps at FF for p = 25 and h = 0. The window splits it. A port
-   register needs its input no earlier than p + ε(C + p) + t_h + 8, less the
-   cluster's own delay from the pin, so at 70 ps the cluster covers 12 ps at
-   SS, and nothing at FF, with its input buffer and wire. The top delivers
-   the 70 ps after its own early OCV, so a hub register at h = 0 needs
-   70 + εC to the pin, 107.9 ps at SS and 93.5 ps at FF. Most of it is delay
-   cells at the hub launch, which fit in the late edge below.
+   delay from the hub register's clock pin to the port register. For p = 25
+   that is 88.5 ps at FF with h = 0 and 140.3 ps at SS with h = -22.0. The
+   window splits it. A port register needs its input no earlier than
+   p + ε(C + p) + t_h + 8, less the cluster's own delay from the pin, so at
+   70 ps the cluster covers 12 ps at SS, and nothing at FF, with its input
+   buffer and wire. The top delivers the 70 ps after its own early OCV, so a
+   hub register needs 70 - h + ε(C + h) to the pin, 93.5 ps at FF and
+   128.2 ps at SS. Delay cells at the hub launch make up the difference, and
+   they are sized at FF. Run q's shortest hub-to-port path, to
+   ``issue_data[11]`` of ``u_cluster_3``, takes 45.4 ps at FF and 88.2 ps at
+   SS, so a launch sized to 93.5 ps at FF gives 181.6 ps at SS and covers the
+   SS minimum too.
 
 Inputs, late edge
-   Those delay cells take about 125 ps of the late edge, and at h = 10 the
-   hub's clock is ε(C + h) = 38.6 ps late at SS. About 275 ps of the 450
-   remain for the hub's clock-to-output and the run across the channel. The
-   cluster keeps 1018.25 - 30 - 450 = 538.25 ps, less 36 ps of early OCV on
-   its capture, for its input buffer and the register's setup.
+   With 7.5% on each side of their midway delay, the same delay cells take
+   about 211 ps of the late edge at SS, and at h = -5.2 the hub's clock is
+   h + ε(C + h) = 32.3 ps late. About 205 ps of the 450 remain for the hub's
+   clock-to-output and the run across the channel. The plan's hub path of
+   about 150 ps fits with some 55 ps to spare. The cluster keeps
+   1018.25 - 30 - 450 = 538.25 ps, less 36 ps of early OCV on its capture,
+   for its input buffer and the register's setup.
 
 Outputs, early edge
    A hub return register needs the output no earlier than
    h + ε(C + h) + t_h + 8, less the top's delay from the pin. We keep the
    first cut's 20 ps, which run q's cluster meets with its clock-to-output
-   and port buffers alone. With h up to 10 ps, the top then keeps at least
-   45.9 ps from the cluster pin to each return register at SS and 28.9 ps at
-   FF. It pays for them with delay cells, which cost no setup, because the
-   late edge leaves the top 1018.25 - 30 - 300 = 688.25 ps.
+   and port buffers alone. The top must then keep h + ε(C + h) + t_h + 8 - 20
+   from the cluster pin to each return register. This grows with the
+   register's own h, so the check judges it for every register from that
+   register's clock. Within the window it is at most 28.9 ps at FF (h = 10)
+   and 29.6 ps at SS (h = -5.2). A hub register outside the window needs
+   more. In run q, ``u_spine/g_return[0].u_return/port_valid`` captures
+   ``ret_valid`` of ``u_cluster_0`` and is clocked 29.5 ps after the mean at
+   FF. It needs about 50 ps and holds by 2.8 ps, the least hold slack of any
+   boundary path in run q. The top pays for the delay with delay cells,
+   which cost no setup, because the late edge leaves the top
+   1018.25 - 30 - 300 = 688.25 ps.
 
 Outputs, late edge
    The cluster's return register, up to 25 ps after the mean and then
    ε(C + 25) = 39.8 ps late at SS, drives its port buffer within the 300 ps.
-
-Hub window
-   The hub's launch and return registers share its leaves. A later hub moves
-   delay cells from the inputs to the returns, one for one, and an earlier
-   hub moves them back. The window of 10 ps bounds the delay cells on both
-   sides, and the four cluster pins take their spread out of it.
 
 Functional scan inputs
    These paths have no hub register. The chip's budget (see Top ports) lets
@@ -490,21 +524,27 @@ Functional scan inputs
 Shift scan ports
    The chip's scan pins have 4,000 ps outside the block. The top keeps
    1,000 ps for the run from the bottom pins up the spine to the cluster
-   pins, about 150 um with buffers, so the cluster's scan inputs arrive at
-   most 5,000 ps after the mean, and its outputs leave within
-   ``10000 - 5000 - 30`` ps. The early edges follow the functional ports.
+   pins, about 150 um with buffers. The cluster's scan inputs therefore
+   arrive at most 5,000 ps after the mean, and its outputs must leave by
+   10000 - 5000 - 30 = 4,970 ps. The early edges follow the functional ports.
 
-The cluster's constraints still carry the first cut's 450 ps on the
-functional scan inputs, and run q was built with them. The 730 ps window
-takes effect there at the next rebuild of the cluster.
+The output windows charge the setup and hold uncertainty once, on the far
+side's register. The cluster's constraints charge them again on the cluster
+side, with output delays of 718.25 / -20 ps on ``ret_*`` and the functional
+``scan_out``, so run q's cluster was built to leave from 28 to 270 ps. In
+shift their 5,000 / -20 ps gives 28 to 4,970 ps. The windows in the table
+are the budget, and the check judges them.
 
 Run q against the windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flat check (``make checks``, ``cluster_budgets``) judges every window
-and clock target in all four placements, at SS and FF, in both modes. On
-run q it fails. The table gives the worst figure over copies, corners and
-modes. The driving side is the top for inputs and the cluster for outputs.
+The flat check (``make checks``, ``cluster_budgets``) judges every window in
+all four placements, at SS and FF, in both modes. It also requires every
+port group of every copy in every session, with its full count of bits, and
+a hub register for every data bit. A missing group stops the check. On run q
+it fails with 1,339 misses. The table gives the worst figure over copies,
+corners and modes. The driving side is the top for inputs and the cluster
+for outputs.
 
 .. list-table:: Run q, ps after the mean
    :header-rows: 1
@@ -531,9 +571,34 @@ modes. The driving side is the top for inputs and the cluster for outputs.
      - 42.9 / 267.4
      - -26.2 / 5,831.7
 
-The hub's registers are clocked 4.8 to 36.6 ps after the port registers at
-SS and 12.9 to 35.3 ps at FF. Flat setup and hold pass on every one of these
-paths, so the misses below are of the budgets, not of timing:
+The hub's registers are clocked 5.9 to 37.7 ps after the copy's register
+mean at SS and 16.6 to 39.0 ps at FF. Flat setup and hold pass on every one
+of these paths, so the misses below are of the budgets, not of timing:
+
+.. list-table:: Run q misses
+   :header-rows: 1
+
+   * - Miss
+     - func
+     - shift
+   * - ``ret_*``, return register needs the output after 20 ps
+     - 249
+     - 249
+   * - hub register outside 0 to 10 ps at FF
+     - 544
+     -
+   * - ``issue_*`` and ``code_valid`` before 70 ps at FF
+     - 25
+     - 25
+   * - ``scan_in`` before 70 ps
+     - 141
+     - 97
+   * - cluster register mean outside its range, four copies at both corners
+     - 8
+     -
+   * - top's registers beyond 40 ps at SS, 39 registers in one miss
+     - 1
+     -
 
 - Return outputs. The path runs from the copy's ``ret_*`` register through
   its port buffer and the channel to ``u_spine/g_return[c].u_return``. The
@@ -543,17 +608,29 @@ paths, so the misses below are of the budgets, not of timing:
   times the path against the cluster's timing view, whose outputs leave
   later than the window's edge, so it puts in none of the delay that the
   window asks for.
-- Hub registers. At FF the clusters run ahead of the top's tree (see Clock
-  latency), so every hub register lands after the window. At SS the hub's
-  leaves spread over three times the window.
-- Data inputs at FF. ``issue_*`` of ``u_cluster_0``, ``u_cluster_2`` and
-  ``u_cluster_3``, and ``code_valid`` of ``u_cluster_0`` and
-  ``u_cluster_2``, arrive before 70 ps. The top's hold repair sizes the hub
-  launch's delay cells against the view's hold checks, not against the
-  window.
-- Scan inputs in both modes arrive before 70 ps. They come from the chip's
-  pins, whose budget has no minimum delay, through the spine's buffers with
-  no delay cells.
+- Hub registers. The clusters run ahead of the top's tree at FF (see Clock
+  latency), and the hub's leaves for one copy spread over up to 22.3 ps,
+  more than twice the window.
+- Data inputs. The top's hold repair sizes the hub launch's delay cells
+  against the view's hold checks, not against the window.
+- Scan inputs. They come from the chip's pins, whose budget has no minimum
+  delay, through the spine's buffers with no delay cells.
+
+Next fix
+~~~~~~~~
+
+The misses need a rebuild of the cluster and the top. The clock-tree stage
+must aim each cluster's register mean 6 ps after the top's at SS and stop
+within 6.5 ps of that aim, which needs a delay step at the hub of at most
+13 ps against a ``BUFx4``'s 24 ps. It must also balance the hub's leaves
+into the FF window. The top's hold repair must size the hub launch and the
+return paths against the windows rather than against the cluster's view,
+and put delay cells on the scan inputs up to 70 ps. The cluster's
+constraints must take output delays of 688.25 / -12 ps on ``ret_*`` and the
+functional ``scan_out``, -12 ps as the shift minimum on ``scan_out``, and an
+input delay of 730 ps as the functional maximum on ``scan_in``. Run q's
+cluster met its own 270 ps edge, yet its ``ret_*`` leave up to 287.4 ps
+after the mean flat, so the flat check stays the judge of these windows.
 
 Resets
 ------

@@ -37,7 +37,16 @@ def fails(result, *words):
         assert word in result.stdout, result.stdout
 
 
+def bits(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
 # SYNTHETIC SESSIONS
+CLUSTER_INPUTS = (["rst_n", "smp_valid", "smp_first", "smp_epoch"] + bits("smp_data", 16) + ["code_valid"]
+                  + bits("code_tag", 5) + bits("code_word", 64) + ["issue_valid"] + bits("issue_data", 12))
+CLUSTER_OUTPUTS = ["ret_valid"] + bits("ret_data", 32)
+
+
 # Tables as the flat session writes them, for a design that meets every budget: flops at 450 ps
 # (270 at FF), cluster pins at 250 (150), SRAM clock pins 162 (96) after their cluster pin and
 # 34 (20) ps ahead of their registers, ports well inside their budgets.
@@ -68,14 +77,15 @@ def session_tables(name):
             sink("sram", "core_clk", f"{copy}/u_bank_{bank_index}/clk", pin + bank)
             registers.append([f"{copy}/u_bank_{bank_index}", "in", f"{copy}/port_reg_1/CLK"])
             registers.append([f"{copy}/u_bank_{bank_index}", "out", f"{copy}/port_reg_2/CLK"])
-        for port in ["rst_n", "smp_data[0]", "code_word[0]", "issue_data[0]", "scan_in[0]"]:
+        for port in CLUSTER_INPUTS + bits("scan_in", 20):
             ports.append([copy, port, "input", 1, mean + 300, mean + 100, mean + 9000, mean + 30, 500, 20])
-        for port in ["ret_data[0]", "scan_out[0]"]:
+        for port in CLUSTER_OUTPUTS + bits("scan_out", 20):
             ports.append([copy, port, "output", 1, mean + 200, mean + 50, mean + 9000, mean - 30, 500, 20])
         for port in ["scan_en", "test_mode"]:
             ports.append([copy, port, "input", 1, "inf", "inf", "inf", "inf", "inf", "inf"])
-        port_registers.append([copy, "smp_data[0]", f"{copy}/port_reg_0/CLK"])
-        port_registers.append(["hub", f"{copy}/smp_data[0]", "hub_reg/CLK"])
+        for port in CLUSTER_INPUTS + CLUSTER_OUTPUTS:
+            port_registers.append([copy, port, f"{copy}/port_reg_0/CLK"])
+            port_registers.append(["hub", f"{copy}/{port}", "hub_reg/CLK"])
     port_registers.append(["top", "result_valid", "result_reg/CLK"])
     srams = [f"u_sram_{sram}" for sram in range(9)] + [f"{copy}/u_bank_{bank}" for copy in COPIES for bank in range(4)]
     annotation = ["Found 0 unannotated drivers.", "Found 0 partially unannotated drivers."]
@@ -226,8 +236,76 @@ def test_cluster_budgets_fail_on_a_late_bank_clock(tmp_path):
 def test_cluster_budgets_fail_on_a_late_hub_launch(tmp_path):
     def change(name, tables):
         if name == "func_ff":
-            set_cell(tables, "clock_sinks", lambda row: row["pin"] == "hub_reg/CLK", "late", 290.0)
-    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)), "hub register hub_reg/CLK")
+            set_cell(tables, "clock_sinks", lambda row: row["pin"] == "hub_reg/CLK", "late", 300.0)
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)),
+          "hub register hub_reg/CLK is clocked +12.5 ps from the copy's register mean")
+
+
+def test_cluster_budgets_judge_the_hub_launch_at_ff_only(tmp_path):
+    def change(name, tables):
+        if name.endswith("_ss"):
+            set_cell(tables, "clock_sinks", lambda row: row["pin"] == "hub_reg/CLK", "early", 425.0)
+    passes(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)))
+
+
+def test_cluster_budgets_cannot_run_without_whole_port_groups(tmp_path):
+    def change(name, tables):
+        tables["cluster_ports"] = [row for row in tables["cluster_ports"]
+                                   if row[0] != "u_cluster_1" or not row[1].startswith(("ret_", "smp_", "issue_"))]
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)), "cannot run",
+          "u_cluster_1: 0 smp_* ports measured, the cluster has 19")
+
+
+def test_cluster_budgets_cannot_run_without_one_bit(tmp_path):
+    def change(name, tables):
+        if name == "shift_ff":
+            tables["cluster_ports"] = [row for row in tables["cluster_ports"]
+                                       if row[0] != "u_cluster_3" or row[1] != "code_tag[4]"]
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)), "cannot run",
+          "shift_ff u_cluster_3: 69 code_* ports measured, the cluster has 70")
+
+
+def test_cluster_budgets_cannot_run_without_hub_registers(tmp_path):
+    def change(name, tables):
+        if name == "func_ff":
+            tables["port_registers"] = [row for row in tables["port_registers"]
+                                        if row[0] != "hub" or not row[1].startswith("u_cluster_2/ret_")]
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)), "cannot run",
+          "ff u_cluster_2: 0 ret_* ports with a hub register, the cluster has 33")
+
+
+def test_cluster_budgets_fail_on_an_early_cluster_at_ss(tmp_path):
+    def change(name, tables):
+        if name.endswith("_ss"):
+            for row in tables["clock_sinks"][1:]:
+                if row[2].startswith("u_cluster_0/port_reg_"):
+                    row[3:5] = [f"{float(value) - 5:.2f}" for value in row[3:5]]
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)),
+          "ss u_cluster_0: register mean -5.0 ps from the top's, target -2.5 to +15.0")
+
+
+def test_cluster_budgets_fail_when_shift_clocks_differ(tmp_path):
+    def change(name, tables):
+        if name == "shift_ff":
+            set_cell(tables, "clock_sinks", lambda row: row["pin"] == "u_cluster_1/port_reg_2/CLK", "late", 400.0)
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)),
+          "ff: 1 clock sinks differ between func and shift, worst 124.0 ps at u_cluster_1/port_reg_2/CLK")
+
+
+def test_cluster_budgets_fail_on_a_sink_missing_in_shift(tmp_path):
+    def change(name, tables):
+        if name == "shift_ss":
+            tables["clock_sinks"] = [row for row in tables["clock_sinks"] if row[2] != "u_cluster_2/port_reg_3/CLK"]
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)),
+          "ss: 1 clock sinks are in one mode's table only")
+
+
+def test_cluster_budgets_fail_on_a_late_shift_scan_output(tmp_path):
+    def change(name, tables):
+        if name == "shift_ss":
+            set_cell(tables, "cluster_ports", lambda row: row["copy"] == "u_cluster_0" and row["port"] == "scan_out[7]",
+                     "arrival_max", 450 + 4980)
+    fails(judge("cluster_budgets", write_sessions(tmp_path / "flat", change)), "u_cluster_0/scan_out[7]", "budget 4970")
 
 
 # DR-6 AND DR-7

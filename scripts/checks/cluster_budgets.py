@@ -14,8 +14,11 @@ PORT_BUDGETS = {
              ("ret_*", "output", 20, 300), ("scan_out*", "output", 20, 300)],
     "shift": [("rst_n", "input", 70, 450), ("smp_*", "input", 70, 450), ("code_*", "input", 70, 450),
               ("issue_*", "input", 70, 450), ("scan_in*", "input", 70, 5000),
-              ("ret_*", "output", 20, 300), ("scan_out*", "output", 20, 5000)],
+              ("ret_*", "output", 20, 300), ("scan_out*", "output", 20, 4970)],
 }
+# Bits of each group on every copy, from the cluster's port list. Scan ports have no hub register.
+PORT_COUNTS = {"rst_n": 1, "smp_*": 19, "code_*": 70, "issue_*": 13, "ret_*": 33, "scan_in*": 20, "scan_out*": 20}
+HUB_GROUPS = ["rst_n", "smp_*", "code_*", "issue_*", "ret_*"]
 # Held by case analysis at the top in both modes, so no path crosses them.
 CONSTANT_PORTS = ["scan_en", "test_mode"]
 
@@ -23,10 +26,11 @@ CONSTANT_PORTS = ["scan_en", "test_mode"]
 # From the integration notes, Clock latency, in ps of midway arrival unless named late.
 FLAT_WINDOW = 80                          # every core_clk flop and SRAM clock pin
 TOP_WINDOW = 40                           # about the top's register mean, every sink
-CLUSTER_OFFSET = 15                       # a copy's register mean against the top's
+CLUSTER_OFFSET = {"ss": (-2.5, 15), "ff": (-15, 15)}   # a copy's register mean against the top's, SS range keeps FF
 CLUSTER_WINDOW = 25                       # a copy's registers about their own mean
 PIN_SPREAD = 4                            # the four cluster clock pins
-HUB_WINDOW = (0, 10)                      # hub port registers after the copy's port registers
+HUB_WINDOW = {"ff": (0, 10)}              # hub port registers after the copy's register mean
+MODE_AGREEMENT = 0.1                      # shift arrivals against func, every sink
 LATEST_LATE = {"ss": 570}                 # insertion
 TOP_MEAN = {"ss": 490}
 PIN_TO_REGISTERS = {"ss": 309}
@@ -71,6 +75,7 @@ def copy_means(report, corner, sinks):
 def check_ports(report, name, session, mode, means):
     rows = []
     groups = {}
+    present = {}
     for row in read_rows(session / "cluster_ports.tsv", ["copy", "port", "direction", "arrival_max", "arrival_min",
                                                         "required_max", "required_min"]):
         port = row["port"].split("[")[0]
@@ -81,6 +86,7 @@ def check_ports(report, name, session, mode, means):
             report.problem(f"{name} {row['copy']}/{row['port']}: no budget is written for this port")
             continue
         pattern, direction, earliest, latest = budget
+        present.setdefault((row["copy"], pattern), set()).add(row["port"])
         if row["direction"] != direction:
             report.problem(f"{name} {row['copy']}/{row['port']}: an {row['direction']}, its budget is for an {direction}")
             continue
@@ -114,9 +120,14 @@ def check_ports(report, name, session, mode, means):
         group["early"] = min(group["early"], early)
         group["allowed_late"] = min(group["allowed_late"], allowed_late)
         group["allowed_early"] = max(group["allowed_early"], allowed_early)
-    copies = {copy for copy, _ in groups}
+    copies = {copy for copy, _ in present}
     if copies != set(means):
         raise CannotRun(f"{name}: ports measured for {', '.join(sorted(copies)) or 'no copy'}, not all four copies")
+    for copy in sorted(means):
+        for pattern, expected in PORT_COUNTS.items():
+            found = len(present.get((copy, pattern), ()))
+            if found != expected:
+                raise CannotRun(f"{name} {copy}: {found} {pattern} ports measured, the cluster has {expected}")
     for (copy, pattern), group in sorted(groups.items()):
         earliest, latest = group["budget"]
         rows.append([name, copy, pattern, group["ports"], f"{earliest} to {latest}", fmt(group["early"]), fmt(group["late"]),
@@ -175,24 +186,33 @@ def check_clock(report, corner, session, sinks):
     # CLUSTER COPIES
     advances = sram_advances(session)
     middle = {row["pin"]: row["middle"] for row in sinks}
-    cluster_side = {}
     hub_side = {}
+    hub_ports = {}
     for row in read_rows(session / "port_registers.tsv", ["group", "port", "register_clock_pin"]):
         pin = row["register_clock_pin"]
+        if row["group"] != "hub":
+            continue
         if pin not in middle or math.isinf(middle[pin]):
-            raise CannotRun(f"{corner}: port register {pin} has no clock arrival")
-        if row["group"] in copies:
-            cluster_side.setdefault(row["group"], set()).add(pin)
-        elif row["group"] == "hub":
-            hub_side.setdefault(row["port"].split("/", 1)[0], set()).add(pin)
+            raise CannotRun(f"{corner}: hub register {pin} has no clock arrival")
+        copy, _, port = row["port"].partition("/")
+        budget = budget_of(port, "func")
+        hub_side.setdefault(copy, set()).add(pin)
+        hub_ports.setdefault((copy, budget[0] if budget else port), set()).add(port)
+    for copy in copies:
+        for pattern in HUB_GROUPS:
+            found = len(hub_ports.get((copy, pattern), ()))
+            if found != PORT_COUNTS[pattern]:
+                raise CannotRun(f"{corner} {copy}: {found} {pattern} ports with a hub register, the cluster has "
+                                f"{PORT_COUNTS[pattern]}")
     rows = [summary]
     for copy in copies:
         registers = groups[copy]["flop"]
         copy_mean = mean(registers)
         offset = copy_mean - top_mean
-        if abs(offset) > CLUSTER_OFFSET:
-            report.problem(f"{corner} {copy}: register mean {offset:+.1f} ps from the top's, target within "
-                           f"{CLUSTER_OFFSET}")
+        low, high = CLUSTER_OFFSET[corner]
+        if not low <= offset <= high:
+            report.problem(f"{corner} {copy}: register mean {offset:+.1f} ps from the top's, target {low:+.1f} to "
+                           f"{high:+.1f}")
         latency = copy_mean - pins[copy]
         if corner in PIN_TO_REGISTERS and latency > PIN_TO_REGISTERS[corner]:
             report.problem(f"{corner} {copy}: registers {latency:.1f} ps after the cluster pin, target at most "
@@ -204,14 +224,13 @@ def check_clock(report, corner, session, sinks):
         advance = [value for value in advance if value is not None]
 
         # HUB LAUNCH
-        if copy not in cluster_side or copy not in hub_side:
-            raise CannotRun(f"{corner} {copy}: no port registers on one side of the boundary")
-        port_mean = sum(middle[pin] for pin in cluster_side[copy]) / len(cluster_side[copy])
-        hub = [(middle[pin] - port_mean, pin) for pin in sorted(hub_side[copy])]
-        for hub_offset, pin in hub:
-            if not HUB_WINDOW[0] <= hub_offset <= HUB_WINDOW[1]:
-                report.problem(f"{corner} {copy}: hub register {pin} is clocked {hub_offset:+.1f} ps from the "
-                               f"mean of the port registers, target {HUB_WINDOW[0]} to {HUB_WINDOW[1]}")
+        hub = [(middle[pin] - copy_mean, pin) for pin in sorted(hub_side[copy])]
+        if corner in HUB_WINDOW:
+            low, high = HUB_WINDOW[corner]
+            for hub_offset, pin in hub:
+                if not low <= hub_offset <= high:
+                    report.problem(f"{corner} {copy}: hub register {pin} is clocked {hub_offset:+.1f} ps from the "
+                                   f"copy's register mean, target {low} to {high}")
         rows.append([corner, copy, fmt(pins[copy]), fmt(copy_mean), fmt(offset), f"{fmt(spread[0])} to {fmt(spread[1])}",
                      f"{fmt(min(bank_offsets))} to {fmt(max(bank_offsets))}", fmt(latency),
                      f"{fmt(min(advance))} to {fmt(max(advance))}" if advance else "-",
@@ -222,6 +241,22 @@ def check_clock(report, corner, session, sinks):
         report.problem(f"{corner}: the four cluster clock pins spread over {pin_spread:.1f} ps, target {PIN_SPREAD}")
     figures = f"{corner} window {window:.1f} ps, latest late {latest['late']:.1f} ps, pins within {pin_spread:.1f} ps"
     return rows, figures
+
+
+def compare_modes(report, corner, func, shift):
+    """Case analysis reaches no clock path, so shift must see the func arrivals at every sink."""
+    arrivals = {row["pin"]: (row["early"], row["late"]) for row in func}
+    others = {row["pin"]: (row["early"], row["late"]) for row in shift}
+    if set(arrivals) != set(others):
+        report.problem(f"{corner}: {len(set(arrivals) ^ set(others))} clock sinks are in one mode's table only")
+    common = set(arrivals) & set(others)
+    differences = [(max(abs(a - b) for a, b in zip(arrivals[pin], others[pin])), pin) for pin in common]
+    differ = [item for item in differences if not item[0] <= MODE_AGREEMENT]
+    if differ:
+        worst = max(differ)
+        report.problem(f"{corner}: {len(differ)} clock sinks differ between func and shift, worst {worst[0]:.1f} ps "
+                       f"at {worst[1]}")
+    return max(differences)[0] if differences else 0.0
 
 
 def body(arguments):
@@ -249,17 +284,23 @@ def body(arguments):
         figures = []
         for corner in ("ss", "ff"):
             session = sessions[f"func_{corner}"]
-            rows, line = check_clock(report, corner, session, clock_sinks(session))
+            sinks = clock_sinks(session)
+            rows, line = check_clock(report, corner, session, sinks)
+            agreement = compare_modes(report, corner, sinks, clock_sinks(sessions[f"shift_{corner}"]))
             clock_rows += rows
-            figures.append(line)
-        report.line(f"clock targets: every core_clk flop and SRAM clock pin within {FLAT_WINDOW} ps, and within "
-                    f"{TOP_WINDOW} ps of the top's register mean; each copy's register mean within {CLUSTER_OFFSET} ps "
-                    f"of the top's, its registers within {CLUSTER_WINDOW} ps of their own mean; four pins within "
-                    f"{PIN_SPREAD} ps; hub registers {HUB_WINDOW[0]} to {HUB_WINDOW[1]} ps after the port registers; "
+            figures.append(f"{line}, shift within {agreement:.1f} ps of func")
+        offset = ", ".join(f"{low:+.1f} to {high:+.1f} ps at {corner.upper()}"
+                           for corner, (low, high) in CLUSTER_OFFSET.items())
+        report.line(f"clock targets, judged in func, with shift held to the same arrivals within {MODE_AGREEMENT} ps: "
+                    f"every core_clk flop and SRAM clock pin within {FLAT_WINDOW} ps, and within {TOP_WINDOW} ps of "
+                    f"the top's register mean; each copy's register mean {offset} from the top's, its registers "
+                    f"within {CLUSTER_WINDOW} ps of their own mean; four pins within {PIN_SPREAD} ps; hub registers "
+                    f"{HUB_WINDOW['ff'][0]} to {HUB_WINDOW['ff'][1]} ps after the copy's register mean at FF; "
                     f"at SS latest late arrival {LATEST_LATE['ss']} ps, top mean at most {TOP_MEAN['ss']} ps, "
                     f"cluster pin to register mean at most {PIN_TO_REGISTERS['ss']} ps")
         report.line("ps of midway arrival; offsets are from the copy's register mean, SRAMs of the top row from the "
-                    "top's mean; bank advance on its registers and cluster pin to registers at FF are reported, not judged")
+                    "top's mean; bank advance on its registers, cluster pin to registers at FF and the hub launch at SS "
+                    "are reported, not judged")
         report.table(["corner", "group", "pin", "mean", "from top", "registers", "SRAM pins", "pin to registers",
                       "bank advance", "hub launch"], clock_rows)
         return f"{len(port_rows)} port groups in 4 sessions; " + "; ".join(figures)
