@@ -155,3 +155,77 @@ records in runs/.
      - the full epoch number in gap cycle 0, epoch phases in the scheduler,
        16-bit first epoch in context and result
      - ``hold`` (final pass held over four epochs); ``dwell``
+
+Cluster budgets at closure
+--------------------------
+
+The cluster clock and port budgets were derived again at closure from the
+flat limits (integration notes, Clock latency and Cluster ports). A separate
+review, with only the requirements and those notes, worked cases through
+them at SS and FF, in the four placements and in shift mode, and reported
+the faults below (CB-1 to CB-7). The fixes are in the notes and in the
+``cluster_budgets`` check, and each has a failing case in the check's tests
+(``tests/test_checks.py``). The figures are run q's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-1
+     - a hub window of 0 to 10 ps at both corners is empty, because the hub
+       registers scale 0.621 from SS to FF and the cluster's port registers
+       0.600; the return minimum of 28.9 ps at FF assumed it
+     - serious
+     - hub window at FF only, as DR-7 set it, with its SS image reported;
+       the return minimum counted from each hub register's own clock
+       (u_cluster_0 ``ret_valid`` at +29.5 ps needs about 50 ps and holds by
+       2.8 ps)
+     - ``cluster_budgets`` (hub register at +12.5 ps at FF; none judged at
+       SS)
+   * - CB-2
+     - the ±15 ps cluster offset was derived at SS only; at FF a copy lies
+       0.593 o - 13.2 ps from the top's mean
+     - serious
+     - SS target of -2.5 to +15 ps, so that FF stays within ±15 ps; run q
+       misses at both corners (-10.4 to -9.0 ps at SS)
+     - ``cluster_budgets`` (a copy at -5 ps at SS)
+   * - CB-3
+     - the check passed with whole port groups missing from a copy
+     - serious
+     - every copy in every session must hold all seven groups at full width,
+       and a hub register for every data bit
+     - ``cluster_budgets`` (u_cluster_1 groups deleted; one ``code_tag`` bit
+       missing; no hub registers for ``ret_*``)
+   * - CB-4
+     - the late-edge margin left after the hub's delay cells was given as
+       about 275 ps
+     - minor
+     - cells sized at FF cost about 211 ps at SS, so about 205 ps remain
+     - notes only
+   * - CB-5
+     - the cluster SDC's return output delays build the cluster to 28 to
+       270 ps, not the 20 to 300 ps window, and the top's return budget
+       takes the setup uncertainty off a second time; the shift
+       ``scan_out`` edge was stated as 4,970 ps and judged at 5,000
+     - minor
+     - window kept; the SDC correction is listed under the notes' next fix;
+       shift ``scan_out`` judged at 4,970 ps
+     - ``cluster_budgets`` (``scan_out`` at 4,980 ps in shift)
+   * - CB-6
+     - the hub window counted from the port registers' mean, the derivation
+       from the copy's register mean (1.0 ps apart at SS, 3.7 at FF)
+     - minor
+     - one reference, the copy's register mean, in the notes and the check
+     - ``cluster_budgets``
+   * - CB-7
+     - the clock targets were judged in func only, while the notes name both
+       modes
+     - minor
+     - func judged; the check fails when a shift arrival differs from func by
+       more than 0.1 ps or a sink is in one mode only
+     - ``cluster_budgets`` (shift arrival changed; sink in one mode)
