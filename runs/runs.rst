@@ -314,3 +314,25 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 80,882
      - 12,063.9
+   * - `r <2026-12-23-r-clean-build.rst>`_
+     - aeecf11
+     - cor_cluster
+     - clean build, ECO with the reference chosen on the extraction, trim, patch, retrim, sign-off (PASS)
+     - +26.9
+     - 0
+     - +3.5
+     - 0
+     - clean
+     - 37,290
+     - 4,925.5
+   * - `r <2026-12-23-r-clean-build.rst>`_
+     - aeecf11
+     - stibnite_cor
+     - clean build, ECO with the reference chosen on the extraction, trim, patch (none), retrim, sign-off (OPEN: mutants)
+     - +3.3
+     - 0
+     - +3.9
+     - 0
+     - clean
+     - 81,195
+     - 12,085.4
