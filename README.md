@@ -134,10 +134,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place` | both levels through detailed placement (`LEVEL=cor_cluster` for the cluster alone) |
 | `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, the ECO, the threshold-voltage trim, the hold patch, the retrim, fill and GDS |
 | `make flow` | both levels to GDS, the cluster's views and the layout pictures |
-| `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush and the four-state run; `SIGNOFF_FLAGS=--record` records a new layout's figures in `runs/signoff.csv` |
+| `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush, the four-state run and `make handoff`; `SIGNOFF_FLAGS=--record` records a new layout's figures in `runs/signoff.csv` |
 | `make checks` | flat timing, the flat clock table, the cluster budgets in four placements, hold buffers, SLVT, DR-6, DR-7 and DR-8 from the sign-off outputs |
 | `make clock-table` | regenerates the clock arrival table (`doc/clock_arrivals.rst` and `.csv`) from the flat clock tables of `make checks`; `CLOCK_TABLE_RUN` names the run |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC per mode), each read back, with a manifest; not yet run through once, and not yet part of `make signoff` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC per mode), each read back, with a manifest; part of `make signoff` |
 | `make mutant-traces` | the surviving mutants of the top's sign-off run, each simulated in the top bench with every output hashed, against the unmutated design |
 | `make scan-sim`, `make xprop` | the scan flush through every chain, and the four-state reset run in Icarus |
 | `make model` | the Murphi model checks (outside CI, about five minutes) |
