@@ -243,16 +243,25 @@ Power grid
    * - M8
      - horizontal
      - 1.6
-     - 21.6
-     - everywhere, and three extra straps over the band
+     - 10.8
+     - everywhere (the band's extra straps are not built, see below)
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 10.8
      - everywhere, supply pins
 
-The nine SRAMs draw about 2 W/mm2 in the band, so M8 gets a strap between each
-pair of regular ones there, which doubles its metal over the SRAMs. Vias
+The nine SRAMs draw about 2 W/mm2 in the band, so the power grid script asks
+for a further M8 pair between each two regular ones there, seven in all,
+which would double the M8 metal over the SRAMs. They are not built. pdngen
+keeps only the first stripe command on M8 in the core grid: on run s's
+floorplan database, the grid script as written gives 32 M8 straps per
+rail, all at the regular pitch, and with the regular command left out the
+same call builds the seven band pairs (a trial session outside the flow,
+whose result is not in any build). Every IR-drop figure in these notes and in
+the README is measured on the grid as built, without the band pairs, and
+meets its limit. Building them needs a grid of their own, which changes the
+top's layout, so it waits for a rebuild. Vias
 between M6 and M7 and between M7 and M8 are placed at a cut pitch of 0.08 um,
 and between M8 and M9 at 0.114 um, to keep the deck's cut spacing. Signals use
 M1 to M7, and M8 and M9 carry power only.

@@ -13,6 +13,23 @@ read_db $build_dir/final.odb
 read_timing $corner
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
+
+# The views are written from the project's constraints less their driving cells. A timing model
+# counts a port's driving cell into its arcs, on the clock pin into every arc, and the chip drives
+# every pin from cells of its own, whose delay its timing adds again. The delivered SDC is
+# written from the same session, so it carries no driving cell either.
+set channel [open $sdc_file]
+set text [read $channel]
+close $channel
+set driver_lines [regexp -all -inline -line {^set_driving_cell .*$} $text]
+if {[llength $driver_lines] == 0} {
+    error "handoff: $sdc_file sets no driving cell, so the line to take out has moved"
+}
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set sdc_file $out_dir/${level}_${mode}_${corner}_undriven.sdc
+set channel [open $sdc_file w]
+puts -nonewline $channel $text
+close $channel
 set_flow_constraints
 set_propagated_clock [all_clocks]
 report_parasitic_annotation

@@ -50,7 +50,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PORT TIMING
-# Once as signed off, then without the derates, which write_timing_model leaves out.
+# Once with the delivered constraints' derates, then without them, since write_timing_model leaves
+# them out.
 write_port_timing $out_dir/flat_$corner.tsv
 unset_timing_derate
 write_port_timing $out_dir/flat_${corner}_underated.tsv

@@ -18,8 +18,9 @@ set height [expr {[$master getHeight] / double($scale)}]
 set lines [list [format "%s.lef: macro %s, %.3f x %.3f um, class %s, %d pins" $level $level $width $height \
     [$master getType] [llength [$master getMTerms]]]]
 
-# Nothing of the abstract may reach into the notch.
-lassign [list 0 0 $width $height] notch_x0 notch_y0
+# Nothing of the abstract may reach into the notch. A level without one has its notch corner at
+# the outline's upper right, where nothing can lie beyond it.
+lassign [list $width $height] notch_x0 notch_y0
 if {[info exists notch]} {
     lassign $notch notch_x0 notch_y0
 }

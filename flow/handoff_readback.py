@@ -110,10 +110,11 @@ for corner in CORNERS:
                 lines.append(f"  {corner} {' '.join(line.split())}")
 
 # MODELS AGAINST FLAT TIMING
-# A miss is a difference beyond the tolerance against flat timing as signed off. Its cause is
-# found by the flat figures without derates, which is how the model is made. Only checks against
-# the clock of the port's own budget are compared: a path from a port into the other clock's
-# domain is a crossing, bounded by set_max_delay, and counts from no common edge.
+# A miss is a difference beyond the tolerance against flat timing with the delivered constraints
+# and their derates. Its cause is found by the flat figures without derates, which is how the
+# model is made. Only checks against the clock of the port's own budget are compared: a path from
+# a port into the other clock's domain is a crossing, bounded by set_max_delay, and counts from no
+# common edge.
 port_clocks = {}
 with open(arguments.sdc) as handle:
     for match in re.finditer(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(.+)\}\]$",

@@ -116,6 +116,8 @@ handoff: $(HANDOFF)/readback.rpt
 	  echo "Each level has one extraction, with the kit's single set of RC rules, and the same SPEF is read for every corner."; \
 	  echo "The SRAMs (fakeram_256x64, fakeram_256x128) are empty cells in both GDS: the kit gives only their abstracts."; \
 	  echo "The timing models carry no on-chip variation derate; readback.rpt compares them with flat timing."; \
+	  echo "The top's SDCs and timing models carry no driving cell on any pin, since the chip drives them with its own cells; sign-off timed the block with a BUFx2_ASAP7_75t_R at every input."; \
+	  echo "The cluster's timing views leave only its clock pin undriven, as the top reads them."; \
 	  echo "Fill, decap and tap cells are left out of the netlists."; \
 	} > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
