@@ -5,7 +5,6 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_SESSIONS := func_ss func_tt func_ff shift_ss
 
 .PHONY: handoff
 
@@ -41,13 +40,20 @@ handoff_models_inputs = flow/common.tcl flow/stibnite_cor.tcl flow/handoff.tcl f
 
 $(HANDOFF)/handoff_models.hash: $(BUILD)/stibnite_cor/final.odb $(CLUSTER_VIEWS)/stamp
 
+# The sessions run two at a time, each with the top's thread count; one that fails fails the step
+# once its partner has ended.
+handoff_session = SIGNOFF_MODE=$(word 1,$(subst _, ,$1)) CORNER=$(word 2,$(subst _, ,$1)) HANDOFF_WORK=$(HANDOFF_WORK) \
+    $(call flow_env,stibnite_cor,$(CLUSTER_VIEWS)) openroad -no_init -exit flow/handoff.tcl \
+    > $(HANDOFF_WORK)/$1.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$1.log; echo "handoff session $1 failed"; exit 1; }
+
 $(HANDOFF_WORK)/models.stamp: $(HANDOFF)/handoff_models.hash
 	@mkdir -p $(HANDOFF_WORK)
-	for session in $(HANDOFF_SESSIONS); do \
-	    SIGNOFF_MODE=$${session%_*} CORNER=$${session#*_} HANDOFF_WORK=$(HANDOFF_WORK) \
-	        $(call flow_env,stibnite_cor,$(CLUSTER_VIEWS)) openroad -no_init -exit flow/handoff.tcl \
-	        > $(HANDOFF_WORK)/$$session.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$$session.log; exit 1; }; \
-	done
+	status=0; \
+	( $(call handoff_session,func_ss) ) & first=$$!; ( $(call handoff_session,shift_ss) ) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	( $(call handoff_session,func_tt) ) & first=$$!; ( $(call handoff_session,func_ff) ) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	exit $$status
 	cp $(HANDOFF_WORK)/stibnite_cor.lef $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_WORK)/stibnite_cor_$$corner.lib $(HANDOFF)/; done
 	for mode in $(HANDOFF_MODES); do cp $(HANDOFF_WORK)/stibnite_cor_$${mode}_ss.sdc $(HANDOFF)/stibnite_cor_$$mode.sdc; done
@@ -71,21 +77,24 @@ handoff_sta_env = LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOF
 
 $(HANDOFF)/handoff_readback.hash: $(HANDOFF_WORK)/files.stamp $(HANDOFF_WORK)/models.stamp
 
-# Every session runs, whatever the others give; the report then fails on any view left unread.
+# Every session runs, whatever the others give, in four groups side by side (the GDS, the models,
+# the SDCs and flat timing); the report then fails on any view left unread.
 $(HANDOFF)/readback.rpt: $(HANDOFF)/handoff_readback.hash
 	rm -f $(HANDOFF_WORK)/gds_*.rpt $(HANDOFF_WORK)/abstract_*.rpt $(HANDOFF_WORK)/*.tsv $(HANDOFF_WORK)/sdc_*
-	-$(call handoff_gds_check,cor_cluster,,)
-	-$(call handoff_gds_check,stibnite_cor,$(HANDOFF)/cor_cluster.lef,cor_cluster=$(HANDOFF)/cor_cluster.gds)
-	-for corner in $(HANDOFF_CORNERS); do \
+	( $(call handoff_gds_check,cor_cluster,,) || echo "gds cor_cluster failed"; \
+	  $(call handoff_gds_check,stibnite_cor,$(HANDOFF)/cor_cluster.lef,cor_cluster=$(HANDOFF)/cor_cluster.gds) \
+	      || echo "gds stibnite_cor failed" ) & \
+	( for corner in $(HANDOFF_CORNERS); do \
 	    CORNER=$$corner $(handoff_sta_env) $(call flow_env,stibnite_cor,$(CLUSTER_VIEWS)) \
 	        openroad -no_init -exit flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || echo "model $$corner failed"; \
-	done
-	-for mode in $(HANDOFF_MODES); do \
+	  done ) & \
+	( for mode in $(HANDOFF_MODES); do \
 	    SIGNOFF_MODE=$$mode $(handoff_sta_env) sta -no_init -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || echo "sdc $$mode failed"; \
-	done
-	-for corner in $(HANDOFF_CORNERS); do \
+	  done ) & \
+	( for corner in $(HANDOFF_CORNERS); do \
 	    CORNER=$$corner $(handoff_sta_env) sta -no_init -exit flow/handoff_flat.tcl > $(HANDOFF_WORK)/flat_$$corner.log 2>&1 || echo "flat $$corner failed"; \
-	done
+	  done ) & \
+	wait
 	$(PYTHON) flow/handoff_readback.py --work $(HANDOFF_WORK) --sdc $(HANDOFF)/stibnite_cor_func.sdc --report $@.new && mv $@.new $@ \
 	    || { cat $@.new; rm -f $@.new; exit 1; }
 
