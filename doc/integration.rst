@@ -10,14 +10,15 @@ and four 256x64 context banks, four times: ``u_cluster_0`` (R0),
 ``core_clk`` runs at 982.08 MHz and the register ring's ``ring_clk`` at
 100 MHz.
 
-The figures in these notes are from run q (commit c38b3c1) unless another
-run is named. Run q took the top again from its ECO on run p's database and
-kept run p's cluster, whose sign-off it repeated. The cluster ends
-``SIGNOFF PASS``. The top ends ``SIGNOFF OPEN`` on its size and its mutants,
-while setup, hold, slew, clocks, IR drop, DRC and LVS pass. Flat timing
-across both levels passes, but the cluster budget check and the check of
-the SRAM clock lead (Design review, DR-6) fail, so the block is not signed
-off.
+The figures in these notes are from run s, release 1.0, unless another run
+is named: one clean ``make signoff`` of both levels with the hand-off views
+(run record "Run s: release 1.0, one clean build with the hand-off
+views"). The cluster ends ``SIGNOFF PASS``. The top ends
+``SIGNOFF OPEN`` on its mutants alone, a limit of the sign-off command's
+proof, while setup, hold, slew, clocks, size, IR drop, DRC and LVS pass.
+Flat timing across both levels passes. The cluster budgets of these notes
+(Clock latency, Cluster ports) are not all met; the misses are listed in
+Run s against the windows.
 
 Outline and pins
 ----------------
@@ -99,7 +100,7 @@ Layers, halos and keep-outs
      - power only, with the supply pins on M9
      - none
 
-Routing stops at M7 at the top and at M5 in the cluster. In run q the top's
+Routing stops at M7 at the top and at M5 in the cluster. In run s the top's
 signal wires lie on M2 to M7 and the cluster's on M2 to M5. The cluster's
 abstract obstructs M1 to M5 over its whole outline, so the top reaches a
 cluster only at its pins and crosses it on M6 and M7.
@@ -173,12 +174,13 @@ less the cluster's own mean latency, which the final cluster views give.
 While the pins are early the stage adds ``BUFx4`` delay buffers at the hub,
 and while they are late it adds ``BUFx12`` delay buffers ahead of the top's
 own tree. It stops when the pins are within 12 ps of the aim or a step
-crosses it. In run q, whose clock-tree stage is run p's, the trunk alone was
-late and the stage put two delay buffers ahead of the top's tree. After
-routing, the ECO gives a ``BUFx4`` to any top leaf that arrives more than
-65 ps before the cluster registers' mean, and in run q it found none. The
-trunk has no layer rule of its own and is routed like any clock net, on M5
-and below in run q.
+crosses it. In run s the trunk alone was late (cluster pins at 229.4 ps
+against an aim of 221.9 ps in the stage's estimate) and the stage put two
+delay buffers ahead of the top's tree and none at the hub. After routing,
+the ECO gives a ``BUFx4`` to any top leaf that arrives more than 65 ps
+before the cluster registers' mean, and in run s it found none. The trunk
+has no layer rule of its own and is routed like any clock net, on M5 and
+below in run q; the plan's M6 and M7 are not used.
 
 ``ring_clk`` enters at the top of the ring pins on the left edge, and the
 tree builder gives it a tree of its own in the ring node at the band's left
@@ -258,92 +260,92 @@ SRAM clock pins
    to the top's window, which a bank meets when it stays within its
    cluster's own window.
 
-.. list-table:: Clock latency targets and run q, ps
+.. list-table:: Clock latency targets and run s, ps
    :header-rows: 1
 
    * - Target
      - SS
      - FF
      - Margin
-     - Run q, SS
-     - Run q, FF
+     - Run s, SS
+     - Run s, FF
    * - every flop and SRAM clock pin, spread
      - 80
      - 80
      - 20 of the skew limit
-     - 75.4
-     - 73.4
+     - 75.3
+     - 74.4
    * - latest late arrival
      - 570
      -
      - 30 of the insertion limit
-     - 560.7
+     - 561.0
      -
    * - top's register mean
      - at most 490
      -
      - from insertion
-     - 482.4
-     - 299.3
+     - 487.2
+     - 304.2
    * - top's registers, from their mean
      - ±40
      - ±40
      - from skew
-     - -33.5 to +41.9
-     - -22.2 to +39.3
+     - -26.9 to +37.6
+     - -21.4 to +34.6
    * - SRAM clock pins, from the top's mean
      - ±40
      - ±40
      - from skew
-     - -19.1 to +35.7
-     - -26.4 to +30.4
+     - -28.9 to +35.1
+     - -34.7 to +28.7
    * - trunk to each cluster pin
      - its floor
      - the same trunk
      -
-     - 195.4 to 196.4
-     - 115.3 to 116.4
+     - 193.7 to 195.4
+     - 114.2 to 116.0
    * - cluster pin to its registers' mean
      - at most 309
      - the same tree
      - from insertion
-     - 276.6 to 276.9
-     - 164.3 to 164.5
+     - 276.5 to 277.0
+     - 164.1 to 164.5
    * - cluster register mean, from the top's
      - -2.5 to +15
      - ±15
      - from skew, over both corners
-     - -10.4 to -9.0
-     - -19.7 to -18.4
+     - -16.9 to -14.8
+     - -25.8 to -23.8
    * - cluster registers, from their mean
      - ±25
      - ±25
      - from skew
-     - -20.4 to +23.4
-     - -14.5 to +24.8
+     - -20.9 to +26.9
+     - -14.0 to +30.4
    * - the four cluster pins, spread
      - 4
      - 4
      - from skew
-     - 1.0
-     - 1.1
+     - 1.7
+     - 1.8
 
-Run q's figures come from its flat sessions (``make checks``). The check
+Run s's figures come from its flat sessions (``make checks``). The check
 judges the clock targets on the ``func`` sessions and requires the ``shift``
 sessions to give the same arrival, within 0.1 ps, at every sink. Case
 analysis on ``scan_en`` and ``test_mode`` reaches no clock path, so a
-difference would mean a broken session. In run q the two modes agree at all
-32,603 sinks.
+difference would mean a broken session. In run s the two modes agree within
+0.0 ps at every sink.
 
-Run q meets the spread and insertion targets and misses two group targets:
+Run s meets the spread and insertion targets and misses two group targets:
 
-- At SS, 39 of the top's registers lie beyond 40 ps after the top's mean.
-  They are SRAM interface registers of the code feeder's first memory
-  (``write_data``) and of the scheduler's request table (``sram_data``,
-  ``sram_address``).
-- Every cluster's mean lies below the SS range. The clock-tree stage aimed
-  the trunk at the top's mean, and the corner divergence above then puts
-  each cluster 18.4 to 19.7 ps ahead of the top's mean at FF.
+- One register of each copy, ``u_swap_ctrl/g_read[3].read_word[47]``, lies
+  26.8 to 26.9 ps after its copy's mean at SS and 30.4 ps at FF, beyond the
+  25 ps.
+- Every cluster's mean lies below its range at both corners. The clock-tree
+  stage aimed the trunk at the top's mean at SS, and the corner divergence
+  above then puts each cluster 23.8 to 25.8 ps ahead of the top's mean at
+  FF.
 
 Top ports
 ---------
@@ -352,8 +354,9 @@ Port budgets count from the mean clock arrival at the port registers,
 through the ``at_mean_arrival`` reference of the sign-off SDC procedures, so
 that they do not depend on the insertion delay.
 
-In run q the top's ECO repaired hold at the 151 input ports on ``core_clk``
-for a launch 17.0 ps before the budget's reference register. Flat timing of
+In run s the top's ECO repaired hold at the 151 input ports on ``core_clk``
+for a launch 14.7 ps before the budget's reference register, which it
+picks on the route's extraction as sign-off does. Flat timing of
 both levels averages over the cluster registers too, which arrive earlier
 than the top's, so in flat timing these ports launch earlier than in
 sign-off. The budgets in the table are unchanged.
@@ -535,69 +538,72 @@ side, with output delays of 718.25 / -20 ps on ``ret_*`` and the functional
 shift their 5,000 / -20 ps gives 28 to 4,970 ps. The windows in the table
 are the budget, and the check judges them.
 
-Run q against the windows
+Run s against the windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flat check (``make checks``, ``cluster_budgets``) judges every window in
 all four placements, at SS and FF, in both modes. It also requires every
 port group of every copy in every session, with its full count of bits, and
-a hub register for every data bit. A missing group stops the check. On run q
-it fails with 1,339 misses. The table gives the worst figure over copies,
-corners and modes. The driving side is the top for inputs and the cluster
-for outputs.
+a hub register for every data bit. A missing group stops the check. On run s
+it fails with 1,298 misses (run q: 1,339). The table gives the worst figure
+over copies, corners and modes. The driving side is the top for inputs and
+the cluster for outputs.
 
-.. list-table:: Run q, ps after the mean
+.. list-table:: Run s, ps after the mean
    :header-rows: 1
 
    * - Ports
      - Driving side, earliest / latest
      - Receiving side, needs from / by
    * - ``rst_n``, ``smp_*``, ``code_*``, ``issue_*``
-     - 46.0 / 443.8
-     - 14.2 / 795.8
+     - 50.4 / 447.3
+     - -38.8 / 926.1 (func)
    * - ``ret_*``
-     - 36.6 / 287.4
-     - 85.4 / 864.6
+     - 37.0 / 260.9
+     - 61.1 / 948.2 (func)
    * - ``scan_in``, func
-     - 21.9 / 651.2
-     - 8.8 / 813.2
+     - 23.7 / 654.5
+     - 1.1 / 894.8
    * - ``scan_out``, func
-     - 42.9 / 267.4
-     - -42.3 / 374.9
+     - 43.2 / 271.8
+     - -112.1 / 483.9
    * - ``scan_in``, shift
-     - 38.1 / 4,206.2
-     - 8.8 / 9,795.0
+     - 38.2 / 4,207.8
+     - 1.1 / 9,876.5
    * - ``scan_out``, shift
-     - 42.9 / 267.4
-     - -26.2 / 5,831.7
+     - 43.2 / 271.8
+     - -98.2 / 5,941.0
 
-The hub's registers are clocked 5.9 to 37.7 ps after the copy's register
-mean at SS and 16.6 to 39.0 ps at FF. Flat setup and hold pass on every one
-of these paths, so the misses below are of the budgets, not of timing:
+The hub's registers are clocked 4.4 to 45.0 ps after the copy's register
+mean at SS and 16.1 to 45.8 ps at FF. Flat setup and hold pass on every one
+of these paths, so the misses below are of the budgets, not of timing. The
+counts were taken from a listing of every miss, made by the same check
+outside the build (its report lists the first 40):
 
-.. list-table:: Run q misses
+.. list-table:: Run s misses
    :header-rows: 1
 
    * - Miss
      - func
      - shift
    * - ``ret_*``, return register needs the output after 20 ps
-     - 249
-     - 249
+     - 238
+     - 238
    * - hub register outside 0 to 10 ps at FF
      - 544
      -
    * - ``issue_*`` and ``code_valid`` before 70 ps at FF
-     - 25
-     - 25
+     - 24
+     - 24
    * - ``scan_in`` before 70 ps
-     - 141
-     - 97
+     - 134
+     - 80
    * - cluster register mean outside its range, four copies at both corners
      - 8
      -
-   * - top's registers beyond 40 ps at SS, 39 registers in one miss
-     - 1
+   * - one cluster register beyond 25 ps of its mean, four copies at both
+       corners
+     - 8
      -
 
 - Return outputs. The path runs from the copy's ``ret_*`` register through
@@ -738,7 +744,9 @@ The top's supply pins are its M9 straps, 1.6 um wide, which run north to
 south in pairs, VSS 2 um west of VDD, one pair every 10.8 um over the whole
 block outside the notch. M8 runs east to west in the same pairs at the same
 pitch. M5 to M7 take the grid down to the rows, and M6 joins the clusters'
-M5 straps, which are a cluster's supply pins.
+M5 straps, which are a cluster's supply pins. The extra M8 pairs that the
+grid script asks for over the SRAM band are not built (Floorplan, Top, Power
+grid), and the figures below are measured without them.
 
 The chip must feed the mesh at points along the M9 straps under its power
 bumps, not at one point per bump. For the top's sign-off we take this feed:
@@ -751,7 +759,7 @@ bumps, not at one point per bump. For the top's sign-off we take this feed:
 
 ``scripts/bump_sources.py`` writes these points into the top's sign-off
 configuration from the database. A cluster is fed over all its M5 supply
-pins. Run q measured:
+pins. Run s measured:
 
 .. list-table::
    :header-rows: 1
@@ -774,16 +782,16 @@ pins. Run q measured:
    * - ``cor_cluster``
      - VDD
      - its M5 supply pins
-     - 0.361% (2.53 mV)
+     - 0.370% (2.59 mV)
      - at a clock leaf buffer
    * - ``cor_cluster``
      - VSS
      - its M5 supply pins
-     - 0.351% (2.46 mV)
+     - 0.360% (2.52 mV)
      - at the same buffer
 
 The project's IR share check adds the worst rails of the two levels, which
-gives 2.410% against the 3% limit. If the chip's bumps over the block are
+gives 2.419% against the 3% limit. If the chip's bumps over the block are
 sparser than the feed above, the top's figure no longer holds, and the
 analysis must be run again with the chip's own bump map.
 
@@ -823,7 +831,7 @@ an inverting output, so a chain of odd length inverts the pattern. Each
 build lists the members of every chain in its ``scan_chains.txt``. No chain
 ends on a synchronizer's first stage.
 
-In run q, ``make scan-sim`` shifted a pattern through every chain of the
+In run s, ``make scan-sim`` shifted a pattern through every chain of the
 routed netlists: the cluster's 20 chains on the cluster alone, and all 136
 top ports with the cluster's netlist in every cluster instance. Both ended
 ``SCAN PASS``. That simulation drives both clock pins from one 100 MHz clock
@@ -833,7 +841,11 @@ passes setup and hold at both levels.
 Hand-off views
 --------------
 
-The block is handed over as these views:
+``make handoff``, the last step of ``make signoff``, writes the views from
+the final databases into ``build/handoff/``, reads each one back with the
+tool that will take it, and writes ``MANIFEST`` beside them (file, corner
+or mode, the script that wrote it, and the commit). The views are build
+results and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -842,51 +854,143 @@ The block is handed over as these views:
      - ``stibnite_cor``
      - ``cor_cluster``
    * - GDS
-     - assembled, with the four cluster layouts merged
-     - the cluster's layout
+     - ``stibnite_cor.gds``: the routed top with the cluster's layout merged
+       in at R0, MY, MX and R180
+     - ``cor_cluster.gds``
    * - LEF abstract
-     - the block
-     - the cluster
+     - ``stibnite_cor.lef``: signal pins, M9 supply pins, M1 to M7 blocked
+       over the outline less the notch, the M8 straps as obstructions
+     - ``cor_cluster.lef``: the abstract that the top is built against, M1
+       to M5 blocked over the whole outline
    * - Liberty
-     - SS, TT and FF
-     - SS, TT and FF
+     - ``stibnite_cor_ss.lib``, ``_tt``, ``_ff``: one session a corner
+     - ``cor_cluster_ss.lib``, ``_tt``, ``_ff``: the views that the top
+       reads, one session a corner
    * - gate netlist
-     - routed
-     - routed
+     - ``stibnite_cor.v``, routed, with the clusters as instances
+     - ``cor_cluster.v``, routed
    * - SPEF
-     - SS, TT and FF
-     - SS, TT and FF
+     - ``stibnite_cor.spef``, for every corner
+     - ``cor_cluster.spef``, for every corner
    * - SDC
-     - ``func`` and ``shift``
+     - ``stibnite_cor_func.sdc`` and ``stibnite_cor_shift.sdc``
      -
 
-They leave out two things:
+The two SDC files are written by OpenSTA's ``write_sdc`` from a session on
+the final database at SS, so they stand alone: they source nothing, and
+each port delay is a number counted from a named register clock pin
+(``-reference_pin``), the register whose arrival is the mean of its clock's
+registers, as the project's constraints choose it. The read-back lists
+each reference pin with its early and late arrival at every corner.
+
+The top's SDC files and timing models carry no driving cell on any pin. A
+timing model counts a port's driver into its arcs, and the clock pin's
+driver into every arc, while the chip drives each pin from cells of its own
+whose delay its timing adds again. Sign-off timed the block with a
+``BUFx2_ASAP7_75t_R`` at every input (see Clocks). The cluster's views
+leave only the cluster's clock pin undriven, as the top reads them, so
+their data input arcs include the ``BUFx2`` that the cluster's constraints
+put on every input; the top's own timing of the clusters is judged flat
+(the own checks) and does not rest on these arcs alone.
+
+The views leave out, or only estimate:
 
 - The SRAM layouts. The kit gives ``fakeram_256x64`` and
   ``fakeram_256x128`` as abstracts only, so both GDS files hold them as
   empty cells, which the chip fills with its own SRAM layouts.
 - Exact SRAM timing. Every figure that rests on the SRAMs' typical-only
   views (see Clocks) at SS or FF is an estimate.
+- Corner parasitics. Each level has one extraction with the kit's single
+  set of RC rules, and the same SPEF serves every corner, so the corners
+  differ in their cell libraries only.
+- On-chip variation. ``write_timing_model`` leaves the derates out, so the
+  models hold the block's own delays without the 5% and 10% derates of the
+  constraints. The chip applies its own.
+- Fill, decap and tap cells, which have no function, are left out of both
+  netlists. The GDS and DEF hold them.
 
-The three SPEF corners of each level come from one extraction with the kit's
-single set of RC rules, so they are the same file and the corners differ in
-their cell libraries only. Run q's build already holds the assembled GDS,
-both routed netlists, both levels' SPEF and the cluster's LEF and Liberty
-views. The top's LEF abstract, its Liberty views and the SDC per mode come
-from the view writer.
+Each view is read back once:
+
+- Each GDS in KLayout: one top cell, every cell below it a LEF macro or a
+  via of the LEF and DEF files, only the SRAMs empty, each cluster copy at
+  its DEF place and orientation, and each merged copy with the same
+  instances and shapes on every layer as ``cor_cluster.gds``.
+- The top's LEF and each Liberty model in OpenROAD: the macro's size and
+  pins, nothing in the notch, an obstruction on every signal layer, and the
+  model's pins equal to the LEF's signal pins. The model is then timed in
+  a wrapper with the functional clocks and each port's delay at 0, and its
+  setup and hold at every input and its clock-to-output at every output are
+  compared at each corner with flat timing of both routed netlists and
+  their extraction, under the delivered functional SDC with each port's
+  delay at 0. A difference beyond 2 ps is listed as a miss, with the flat
+  figure without derates beside it to show the cause.
+- Each SDC in OpenSTA on the top's netlist and extraction with the
+  cluster's SS view, which must give every port the slack that the writing
+  session gave it.
+
+Read-back in run s
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ran inside run s's ``make signoff`` and ended
+``PASS hand-off read-back: every view was read``:
+
+- Both GDS files read back in KLayout: one top cell each, every cell a LEF
+  macro or a via, only the SRAMs empty, the four cluster copies at their
+  DEF places and orientations, each with the 486,759 instances and every
+  layer's shapes of ``cor_cluster.gds``.
+- The top's abstract: 330.048 x 345.6 um, class BLOCK, 461 pins (459
+  signal pins and the VDD and VSS pins on M9), M1 to M7 blocked over the
+  outline less the notch, the M8 straps as 64 obstructions, nothing in the
+  notch. Each corner's model has exactly the LEF's signal pins.
+- Both SDC files give every one of the 459 ports the slack of the writing
+  session, within 0.000 ps (func: setup +3.268 ps, hold +9.840 ps at SS;
+  shift: +826.342 ps and +19.974 ps).
+- The models against flat timing (1,816 figures a corner)::
+
+    ss: 1816 figures, 20 within 2.0 ps, 1796 misses; against flat timing without derates the largest difference is 84.02 ps
+    tt: 1816 figures, 56 within 2.0 ps, 1760 misses; against flat timing without derates the largest difference is 56.83 ps
+    ff: 1816 figures, 125 within 2.0 ps, 1691 misses; against flat timing without derates the largest difference is 41.62 ps
+    ff misses, not explained by derate or cluster view: 329, largest 21.66 ps
+    ff misses, on-chip variation: the model carries no derate: 496, largest 23.35 ps
+    ff misses, path through a cluster: its timing view against its netlist: 366, largest 52.19 ps
+    ff misses, the model has one clock-to-output arc, the late one: 500, largest 64.91 ps
+    ss misses, not explained by derate or cluster view: 335, largest 31.16 ps
+    ss misses, on-chip variation: the model carries no derate: 496, largest 35.51 ps
+    ss misses, path through a cluster: its timing view against its netlist: 465, largest 82.89 ps
+    ss misses, the model has one clock-to-output arc, the late one: 500, largest 120.24 ps
+    tt misses, not explained by derate or cluster view: 340, largest 25.10 ps
+    tt misses, on-chip variation: the model carries no derate: 496, largest 27.88 ps
+    tt misses, path through a cluster: its timing view against its netlist: 424, largest 66.58 ps
+    tt misses, the model has one clock-to-output arc, the late one: 500, largest 85.09 ps
+
+  The misses that the derates do not explain are listed one by one in
+  ``readback.rpt``. Those through a cluster rest on the cluster's view
+  against its netlist, and the rest were not investigated.
+
+Two limits of the models follow from how OpenSTA writes them, and the chip
+team must allow for both:
+
+- Each output has one clock-to-output arc, the late one. At hold, the
+  chip's capture register needs the output's earliest change, which lies
+  well before it (for a rising ``result_data[0]`` at SS the model gives 611.8 ps
+  where flat timing gives 534.4 ps as the earliest). Take the early
+  figures for hold from the read-back report's flat columns, or time the
+  block flat.
+- The models carry no derate, so the chip's own on-chip variation applies
+  to them in full.
+
 
 Floorplan checks
 ----------------
 
 ``scripts/check_floorplan.py`` holds a placed level and the flow's settings
 to the plan. CI runs it on the cluster's placed database. It takes the top's
-database too, but was not run on the top in run q. It checks:
+database too, but was not run on the top in run q or run s. It checks:
 
-- Cluster utilization, cells and banks over the core, against 53%, accepted
-  from 51% to 59%, since scan replacement (SDFHx1 is 25% larger than
-  DFFHQNx1, about 2.8 points on a cluster of 4,000 flops) and placement
-  buffers come after the figure is fixed, and the outline is rounded to the
-  row and track grid.
+- Cluster utilization at RTL freeze, the synthesized cells and the banks
+  over the core, at 53% within half a point (the window of the
+  specification's die-area goal); the floorplan notes (Cluster, Size) give
+  the routed figure beside it.
 - No cell in the notch or within the flow's macro halo, and no pin in the
   notch.
 - Cluster pins on the east edge within 30 um of the north-east corner, top

@@ -336,3 +336,25 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 81,195
      - 12,085.4
+   * - `s <2026-12-23-s-release.rst>`_
+     - 6f831fa
+     - cor_cluster
+     - release 1.0: clean build, the same flow as run r, sign-off (PASS); hand-off views in the same make
+     - +26.9
+     - 0
+     - +3.5
+     - 0
+     - clean
+     - 37,290
+     - 4,925.5
+   * - `s <2026-12-23-s-release.rst>`_
+     - 6f831fa
+     - stibnite_cor
+     - release 1.0: clean build, the same flow as run r, sign-off (OPEN: mutants); hand-off views in the same make
+     - +3.3
+     - 0
+     - +3.9
+     - 0
+     - clean
+     - 81,195
+     - 12,085.4

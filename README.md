@@ -10,26 +10,28 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed top level, run r](runs/images/stibnite_cor_routed_r.png)
+![routed top level, release 1.0 (run s)](runs/images/stibnite_cor_routed_s.png)
 
-**State: RTL frozen at b97347d, with one later change for a sign-off
-report (f821937, in the specification). The cluster is signed off; the top
-is not.** Run r is a clean `make signoff` of both levels from an empty
-build folder at aeecf11 (`make -j2 signoff NUM_THREADS=8 TOP_THREADS=12
-SIGNOFF_FLAGS=--record`, 5 h 04 min). `cor_cluster` ends `SIGNOFF PASS`.
+**Release 1.0 is commit 6f831fa, made by run s (tag `v1.0`). RTL frozen
+at b97347d, with one later change for a sign-off report (f821937, in the
+specification). The cluster is signed off; the top is not.** Run s is one
+`make -j2 signoff NUM_THREADS=8 TOP_THREADS=12 SIGNOFF_FLAGS=--record` in a
+fresh clone from an empty build folder, with the hand-off views built in
+the same make (5 h 53 min; the make ends with an error only because the cluster budget check fails; the record in `runs/` says how the clone came to
+6f831fa during the run). `cor_cluster` ends `SIGNOFF PASS`.
 `stibnite_cor` ends `SIGNOFF OPEN`, 27 passed, with the mutants `tool:` row
 as its only open item: setup, hold, slew, clocks, size, IR drop, DRC and
-LVS pass at every corner in both modes. Of the project's own checks, run
-at the landing commit on run r's flat sessions, every one passes except
-the cluster budgets, which stand in `signoff/pending` with their figures.
-The hand-off views have a target of their own (`make handoff`) that has
-not yet run through once. The open items are listed below.
+LVS pass at every corner in both modes. Of the project's own checks every
+one passes except the cluster budgets, which stand in `signoff/pending`
+with their figures. The hand-off views were written in the same make and each was read back
+(`PASS hand-off read-back`); the top's timing models differ from flat
+timing by more than 2 ps on most figures, each listed with its cause. The open items are listed below.
 
 ## Targets and measured results
 
-Figures are from run r: `signoff run` on each level (extracted wires,
-clocks propagated, 5% derates and the limits' uncertainty) and `make
-checks` on both, unless another run is named.
+Figures are from run s, the release run: `signoff run` on each level
+(extracted wires, clocks propagated, 5% derates and the limits' uncertainty)
+and `make checks` on both, unless another run is named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
@@ -39,7 +41,7 @@ checks` on both, unless another run is named.
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 6 of 6 on RTL and both netlists (gatesim); sign-off's RTL simulation 21.2 s | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`, 108 of 108) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% | met |
-| Cells | at most twice the planned 35,000 (cluster) and 62,000 (top) | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside); ceiling 70,000 | 67,359 at synthesis, 61,738 by sign-off; ceiling 124,000 | met (sign-off, run r) |
+| Cells | at most twice the planned 35,000 (cluster) and 62,000 (top) | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside); ceiling 70,000 | 67,359 at synthesis, 61,738 by sign-off; ceiling 124,000 | met (sign-off) |
 | Cluster utilization | 53% at RTL freeze | 53.3% at RTL freeze (`scripts/check_floorplan.py` on the placed cluster, window 52.5% to 53.5%); 59.0% routed by sign-off | | met |
 | Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist | 136 chains of 220 to 268 flops, flushed through the routed netlists of both levels | met |
 | SLVT share | at most 28% of cells | 0.01% | 1.6%; 0.57% flat | met |
@@ -57,19 +59,21 @@ unit from the synthesis.
 
 ## Open items
 
-- Top: in run r sign-off passes every check but the mutants `tool:` row.
+- Top: in run s sign-off passes every check but the mutants `tool:` row.
   Setup is met by +3.3 ps at SS, on the scheduler's search from
   `job_select[0]`, and hold by +3.9 ps at FF. Signal slew reaches 310.3 of
-  320 ps in the spine. The margin fixes named for the rebuild (a job select
-  copy per search group, a designed buffer tree for the sample broadcast,
-  the return port registers at their pins) were not built.
-- The cluster budgets fail (1,298 misses of the budgets derived again in
-  the integration notes, on run r's flat sessions). Each cluster's
+  320 ps in the spine. The margin fixes named for the closure rebuild (a job
+  select copy per search group, a designed buffer tree for the sample
+  broadcast, the return port registers at their pins) are not built.
+- The cluster budgets fail (1,298 misses of the budgets derived again
+  in the integration notes, on run s's flat sessions). Each cluster's
   registers sit 14.8 to 16.9 ps before the top's at SS and 23.8 to 25.8 ps
   at FF, and the hub registers arrive 16.1 to 45.8 ps after the cluster's
-  at FF against 0 to 10. The flat window, insertion and skew are met. The
-  notes (Cluster ports, Next fix) give the changes, which need a rebuild of
-  both levels.
+  at FF against 0 to 10; return outputs, scan inputs and some issue inputs
+  leave their port windows (integration notes, Run s against the windows).
+  The flat
+  window, insertion and skew are met. The notes (Cluster ports, Next fix)
+  give the changes, which need a rebuild of both levels.
 - The top's mutants stand in `signoff/pending` as a `tool:` row: the
   sign-off's equivalence proof stops at its CPU limit on the flattened top
   and leaves five survivors undecided (25 of 30 caught, 26 needed).
@@ -77,19 +81,27 @@ unit from the synthesis.
   every top output trace unchanged over all bench runs and three seeds.
   The row was tried again with signoff 1.6d in run n, at c4e10b1, at
   d6e0714 (`--only mutants`, 609 s), at 6be2489 (616 s), at 3e141d0 with
-  patience raised from 4 to 48 (641 s), and in run r: the same 25 of 30,
-  with the same five survivors undecided, each proof ending at the
-  command's 20 s CPU limit, which patience does not raise.
-- The hand-off views (`make handoff`) are written and read back on run q's
-  databases, but the target has not run through once: the flat TT and FF
-  read-back and the shift SDC read-back did not run, and the Liberty models
-  differ from flat timing by more than 2 ps on 1,783 of 1,816 figures at SS
-  (the model carries no derate and one clock-to-output arc). It is not yet
-  part of `make signoff`.
-- Run r's `make signoff` ran the cluster budget and SRAM hold checks of its
-  own commit, which both failed (1,514 and 50 misses). Both checks were
-  restated during the run and rerun at the landing commit on the same
-  sessions; the SRAM hold check passes there (worst +5.2 ps at FF).
+  patience raised from 4 to 48 (641 s), in run r, in run s, and beside run
+  s at 4805149 (1,353 s): the same 25 of 30, with the same five survivors
+  undecided, each proof ending at the command's CPU limit, which patience
+  does not raise.
+- Hand-off views: written and read back in run s (GDS, abstract and models, both SDC
+  files: PASS). The top's Liberty models differ from flat timing by more
+  than 2 ps on 1,796 of 1,816 figures at SS, 1,760 at TT and 1,691 at FF:
+  500 at each corner are the earliest output changes, which the model's one
+  (late) clock-to-output arc overstates, by up to 120.2 ps at SS, so the
+  chip must not take hold at its capture registers from the models; 496 are
+  the derates that the models leave out; 365 to 465 run through a cluster,
+  whose view stands in for its netlist; and 329 to 340 are not explained by
+  derate or cluster view (up to 31.2 ps at SS; not investigated). The
+  integration notes (Hand-off views) give the limits.
+- The SPEF of each level is one extraction, used for every corner, and the
+  timing models carry no on-chip variation derate (integration notes,
+  Hand-off views).
+- The extra M8 straps over the SRAM band, which the power grid script asks
+  for, are not built: pdngen keeps only the first stripe command on a layer
+  of the core grid (floorplan notes, Top, Power grid). The IR-drop figures
+  are measured without them.
 - Icarus cannot read eight RTL files (a variable index into a packed
   array's outer dimension), so the four-state run simulates Yosys's
   elaboration of the RTL.
@@ -134,7 +146,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place` | both levels through detailed placement (`LEVEL=cor_cluster` for the cluster alone) |
 | `make LEVEL=cor_cluster gds` | one level through the clock tree, routing, the ECO, the threshold-voltage trim, the hold patch, the retrim, fill and GDS |
 | `make flow` | both levels to GDS, the cluster's views and the layout pictures |
-| `make signoff` | `make flow`, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush, the four-state run and `make handoff`; `SIGNOFF_FLAGS=--record` records a new layout's figures in `runs/signoff.csv` |
+| `make signoff` | both levels to GDS and the cluster's views, then `signoff run` on the cluster and on the top, then the own checks below, the mutant traces, the scan flush, the four-state run and `make handoff`; `SIGNOFF_FLAGS=--record` records a new layout's figures in `runs/signoff.csv` |
 | `make checks` | flat timing, the flat clock table, the cluster budgets in four placements, hold buffers, SLVT, DR-6, DR-7 and DR-8 from the sign-off outputs |
 | `make clock-table` | regenerates the clock arrival table (`doc/clock_arrivals.rst` and `.csv`) from the flat clock tables of `make checks`; `CLOCK_TABLE_RUN` names the run |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC per mode), each read back, with a manifest; part of `make signoff` |
