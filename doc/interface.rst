@@ -597,11 +597,12 @@ during reset.
        moment it sees the reset until it sees the release; the code memory
        contents
    * - ``ring_rst_n``
-     - the ring node, ``CODE_ADDR``, both FIFOs, the code row being
-       assembled; ``ring_out_valid`` falls at the ring clock edge where the
-       synchronized reset takes effect
+     - the ring node's flit path, ``CODE_ADDR``, both FIFOs, the code row
+       being assembled; ``ring_out_valid`` falls at the ring clock edge
+       where the synchronized reset takes effect
      - the request table, passes and results; posts already taken into the
-       table stay
+       table stay; the ring node's copies of core state in ``STATUS`` and
+       ``EPOCH``, which are not cleared and go on being refreshed
 
 Requests that were acknowledged but still in a FIFO are lost in either
 reset. After a core reset the first sample word taken is word 0 of epoch 0,

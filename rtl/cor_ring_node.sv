@@ -181,8 +181,11 @@ module cor_ring_node
   end
 
   // STATUS SNAPSHOT, RING SIDE
-  // The first completed handshake after either reset only starts the next one, so that the copy never
-  // holds a capture from before the core's release or an uninitialized one.
+  // The handshake and the copy are cleared by the core reset alone, as the ring sees it: they are copies
+  // of core state, so a ring reset alone leaves them running and the first read after it is served from
+  // a capture of the running core. The first completed handshake after the core reset only starts the
+  // next one, so that the copy never holds a capture from before the core's release or an
+  // uninitialized one.
   logic                     refresh_acknowledge_ring;
   logic                     refresh_done;
   logic                     snapshot_primed;
@@ -204,7 +207,7 @@ module cor_ring_node
   assign refresh_done = refresh_acknowledge_ring == refresh_request;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!core_reset_ring_n) begin
       refresh_request <= 1'b0;
     end else if (refresh_done) begin
       refresh_request <= !refresh_request;
@@ -212,7 +215,7 @@ module cor_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n || !core_reset_ring_n) begin
+    if (!core_reset_ring_n) begin
       snapshot_primed <= 1'b0;
       snapshot <= '0;
     end else if (refresh_done) begin
