@@ -464,7 +464,8 @@ A request that ends normally has had ``dwell`` passes. A missed result
 carries the energies of the passes that were made, which is at least one,
 and its prompt fields are 0.
 
-The result collector holds 24 results, two passes of 12. ``result_valid``
+The result collector holds 24 results, two passes of 12. A result's place
+is free from the cycle in which its last beat is first offered. ``result_valid``
 and ``result_data`` keep to the usual valid/ready rules: a
 beat is transferred in a cycle in which both ``result_valid`` and
 ``result_ready`` are high, and an offered beat stays unchanged until it is
@@ -484,7 +485,7 @@ allocation pointer names the next entry to examine. To place a request, the
 table examines entries from the pointer upwards (wrapping from 1,023 to 0),
 marks each entry that it passes over as lapped, takes the first free entry,
 clears its lapped mark and sets the pointer to the entry after it. Placing
-a post takes 17 core cycles, and 2 more for each group of 16 entries that
+a post takes 23 core cycles, and 2 more for each group of 16 entries that
 the pointer passes without finding a free one. Posting pauses from each
 epoch latch until the picks' table updates are done, about 64 cycles, and
 while a first context waits for its write window. Posts that come faster,
@@ -625,7 +626,8 @@ inside the first synchronizer stage's setup window):
      - 3rd ``ring_clk`` edge
    * - first flit handled after ``ring_rst_n`` rises
      - the flit sampled at the 3rd ``ring_clk`` edge
-   * - ``POST`` and ``CODE_DATA`` refused after ``core_rst_n`` falls
+   * - ``POST`` and ``CODE_DATA`` refused after ``core_rst_n`` falls,
+       and taken again after it rises
      - from the 3rd ``ring_clk`` edge
 
 Until these edges the logic behind a port runs on, so a transfer that it
