@@ -101,7 +101,8 @@ records in runs/.
    * - DR-13
      - the top's 15,000 cells was low
      - minor
-     - first synthesis sets the planned size
+     - first synthesis measured the size; the limit stays at twice the
+       estimate, and the top is over it (pending list)
      - first synthesis record in runs/
    * - DR-14
      - the clock table allowed 120 ps of skew and was for SS only

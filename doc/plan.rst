@@ -26,17 +26,20 @@ Levels
      - Module
      - Instances
      - SRAMs
-     - Planned cells (first estimate)
+     - Cells, estimate (as built)
    * - top
      - ``stibnite_cor``
      - 1
      - 9 x ``fakeram_256x128``
-     - 62,000 (15,000)
+     - 15,000 (61,738), over its limit
    * - cluster
      - ``cor_cluster``
      - ``u_cluster_0`` to ``u_cluster_3``
      - 4 x ``fakeram_256x64`` each
-     - 35,000 each (23,000)
+     - 23,000 each (32,660)
+
+The estimates come to about 107,000 cells flat, and the block as built to
+192,378 (sign-off's count, run s). Sizes below gives the limits.
 
 Each level has its own sign-off configuration (signoff/stibnite_cor.toml,
 signoff/cor_cluster.toml). The cluster is tested where it stands, by the
@@ -266,27 +269,40 @@ cluster, since the drops add. SRAM power is taken as 2 mW per 256x64 and
 Sizes
 -----
 
-The planned sizes were set again at RTL freeze from the synthesized
-netlists of the frozen RTL, with ``ENGINES`` at 3. The figures below are
-from the synthesis of run p, which run q keeps (``synth_stat.txt`` of each
-level). The sign-off counts cells without buffers and ties. Nothing is
-padded or cut to reach the first estimates.
+The requirements estimate 15,000 cells at the top and 23,000 per cluster,
+about 107,000 flat. Each level's limit is twice its estimate (30,000 and
+46,000 cells), and sign-off judges the count against 1.5 times the limit.
+Sign-off counts cells without buffers and ties. The cluster meets its bar.
+The top does not, and stands open in the pending list: the first estimate
+left out the scheduler's per-entry state (design review, DR-13). Nothing is
+padded or cut to reach the estimates. The level figures are from run s
+(``synth_stat.txt`` of each level and sign-off's size check).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Estimate
      - Cells at synthesis
      - Sign-off's count
-     - Ceiling (twice the plan)
+     - Sign-off's bar
    * - top
+     - 15,000
      - 67,359
      - 61,738
-     - 124,000
+     - 45,000
    * - cluster
+     - 23,000
      - 34,517
      - 32,660
-     - 70,000
+     - 69,000
+   * - flat
+     - about 107,000
+     - 205,427
+     - 192,378
+     -
+
+The unit tables below are from the synthesis of run p.
 
 By the first synthesis (run a in runs/), four engines would come to about
 41,900 cells, so three stay nearer the first estimate of 23,000 (design

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# Planned size corrected at RTL freeze to 35,000 cells; the ceiling is twice the plan.
-cells = 70000
+# Twice the requirements' estimate of 23,000 cells per cluster.
+cells = 46000
 
 [limits]
 ir_drop_pct = 0.6

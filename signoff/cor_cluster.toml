@@ -1,10 +1,6 @@
 include = "signoff/cor_cluster.limits.toml"
 design = "designs/cor_cluster.json"
 
-# The limits set the ceiling as 'cells', so sign-off's bar is the ceiling itself.
-[limits]
-size_ratio = 1.0
-
 [files]
 synth = "build/cor_cluster/synth.v"
 odb = "build/cor_cluster/final.odb"

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# Planned size corrected at RTL freeze to 62,000 cells; the ceiling is twice the plan.
-cells = 124000
+# Twice the requirements' estimate of 15,000 cells at the top.
+cells = 30000
 
 [limits]
 ir_drop_pct = 2.4

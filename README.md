@@ -41,7 +41,7 @@ and `make checks` on both, unless another run is named.
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 6 of 6 on RTL and both netlists (gatesim); sign-off's RTL simulation 21.2 s | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`, 108 of 108) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% | met |
-| Cells | at most twice the planned 35,000 (cluster) and 62,000 (top) | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside); ceiling 70,000 | 67,359 at synthesis, 61,738 by sign-off; ceiling 124,000 | met (sign-off) |
+| Cells | limits twice the requirements' estimates of 23,000 (cluster) and 15,000 (top), about 107,000 flat; sign-off's bar 1.5 times the limit | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside), bar 69,000 | 67,359 at synthesis, 61,738 by sign-off, bar 45,000 (limit 30,000); flat 192,378 | open at the top, in `signoff/pending`; met in the cluster |
 | Cluster utilization | 53% at RTL freeze | 53.3% at RTL freeze (`scripts/check_floorplan.py` on the placed cluster, window 52.5% to 53.5%); 59.0% routed by sign-off | | met |
 | Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist | 136 chains of 220 to 268 flops, flushed through the routed netlists of both levels | met |
 | SLVT share | at most 28% of cells | 0.01% | 1.6%; 0.57% flat | met |
@@ -54,8 +54,8 @@ and `make checks` on both, unless another run is named.
 | Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 21.8 ps) | sign-off port skew 34.2 ps (limit 50.9); 1,298 flat misses of the derived cluster budgets over the four placements | open |
 | DRC, LVS, routing | clean | clean (11,880 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (153,374 markers of stock-block rules not judged) | met |
 
-The specification ("Sizes") gives the planned sizes with the cells of each
-unit from the synthesis.
+The specification ("Sizes") gives the sizes against the estimates, with
+the cells of each unit from the synthesis.
 
 ## Open items
 
