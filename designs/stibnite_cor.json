@@ -73,7 +73,8 @@
       "+test=e1",
       "+test=dwell",
       "+test=hold",
-      "+test=ring"
+      "+test=ring",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/interface.rst",

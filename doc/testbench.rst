@@ -171,6 +171,19 @@ Runs
        the release a decoy word at the fourth core edge and word 0 at the
        fifth. E1 codes are kept.
      - DR-5, DR-12
+   * - ``ring_reset``
+     - A ring reset alone with the table in use. Samples stop once epoch 1
+       is complete, and ten dwell-8 GPS requests posted then stay resident
+       after one pass each, so ``STATUS`` must show ten entries and an
+       epoch complete before the reset. ``ring_rst_n`` is held low for
+       45 ns. A ``STATUS`` read at the second ring edge after the release
+       must be dropped, and from the third edge 80 reads alternate
+       ``STATUS`` and ``EPOCH`` on every edge. Each must be answered, the
+       first one included, with the copies of the running core: ten
+       entries, an epoch complete, neither FIFO full and ``EPOCH`` 2. The
+       first answers leave before a refresh started after the release can
+       complete.
+     - DR-5
 
 The second model check counterexample (a post placed between the latch and
 the last pick reorders two lapped requests of one bank) has no run yet. It
@@ -229,8 +242,8 @@ needs one epoch for each step. Waits are timed delays rather than loops on
 the clock, and the result room case shares the ``gps`` run, whose stream
 would otherwise run free from the start. The scan test mode checks share the
 ``hold`` run, where the held stream already keeps the filler requests out
-of the passes, so that high IDs cost no extra epoch. All six runs take
-about 381,000 core cycles together.
+of the passes, so that high IDs cost no extra epoch. All seven runs take
+about 409,000 core cycles together.
 
 ``make bench`` builds with unknowns set to random values and the kit's
 SRAM behaviour (a cycle without ``ce_in`` leaves the read data unknown), so

@@ -1,6 +1,6 @@
 # TOP-LEVEL TESTBENCH
 BENCH_BUILD ?= build/bench
-BENCH_RUNS ?= workload gps e1 dwell hold ring
+BENCH_RUNS ?= workload gps e1 dwell hold ring ring_reset
 BENCH_PERIOD_NS ?= 1.01825
 BENCH_JOBS ?= 4
 BENCH_SEED ?= 1

@@ -1753,6 +1753,68 @@ module stibnite_cor_tb;
     if (results_with_tag(5) != taken) fail("not every post taken after the core reset was answered");
   endtask
 
+  // RING RESET ALONE WITH THE TABLE IN USE
+  // Samples stop once epoch 1 is complete, so the dwell-8 requests stay resident after one pass each
+  // and the copies in STATUS and EPOCH hold still across the ring reset.
+  localparam int RESIDENT_REQUESTS = 10;
+  localparam int RESET_READS = 80;
+
+  task automatic test_ring_reset();
+    logic [2:0] op;
+    logic [31:0] value;
+    logic [31:0] words [$];
+    int dropped;
+    int seqs [$];
+    int resident;
+    longint edge_number;
+    watchdog(40000);
+    start_bench("gps");
+    sample_stop_at = 2 * EPOCH_WORDS;
+
+    // TABLE IN USE
+    wait_epochs(2);
+    post_required_next = 1'b0;
+    for (int i = 0; i < RESIDENT_REQUESTS; i++) words.push_back(with_dwell(request_word(i), 8));
+    post_batch(words);
+    repeat (200) @(posedge ring_clk);
+    read_register(REG_STATUS, value);
+    if (value[26:16] != 11'(RESIDENT_REQUESTS) || !value[5])
+      fail($sformatf("STATUS %08h before the ring reset, expected %0d entries and an epoch complete", value,
+                     RESIDENT_REQUESTS));
+
+    // RING RESET
+    wait_ring_idle();
+    ring_reset_assert();
+    repeat (4) @(posedge ring_clk);
+    ring_reset_release();
+
+    // READS FROM THE RELEASE
+    // The read sampled at the second ring edge after the release must be dropped. From the third edge
+    // on, STATUS and EPOCH alternate on every edge, so the first answers leave before a refresh started
+    // after the release can complete and must come from the copy kept through the reset.
+    @(posedge ring_clk);
+    dropped = ring_send(flit(OP_READ, NODE, REG_STATUS, 32'd0));
+    for (int i = 0; i < RESET_READS; i++)
+      seqs.push_back(ring_send(flit(OP_READ, NODE, (i % 2 == 0) ? REG_STATUS : REG_EPOCH, 32'd0)));
+    ring_wait(dropped, op, value);
+    if (op != OP_NONE)
+      fail($sformatf("STATUS read sampled at ring edge %0d, the second after the release, answered %0d",
+                     ring_rise_edge + 2, op));
+
+    foreach (seqs[i]) begin
+      ring_wait(seqs[i], op, value);
+      edge_number = ring_rise_edge + 3 + i;
+      resident = post_count - result_count;
+      if (op != OP_READ_ACK) begin
+        fail($sformatf("%s read sampled at ring edge %0d, %0d edges after the release, answered %0d",
+                       (i % 2 == 0) ? "STATUS" : "EPOCH", edge_number, 3 + i, op));
+      end else if (i % 2 == 0 && (value[26:16] != 11'(resident) || value[2:1] != 0)) begin
+        fail($sformatf("STATUS %08h sampled at ring edge %0d, %0d edges after the release: expected %0d entries and neither FIFO full",
+                       value, edge_number, 3 + i, resident));
+      end
+    end
+  endtask
+
 
   initial begin
     if ($test$plusargs("trace")) begin
@@ -1774,6 +1836,7 @@ module stibnite_cor_tb;
       "dwell": test_dwell();
       "hold": test_hold();
       "ring": test_ring();
+      "ring_reset": test_ring_reset();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
