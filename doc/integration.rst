@@ -668,8 +668,10 @@ leaves reset on a clock edge. No flop has an asynchronous reset.
    * - ``ring_rst_n``
      - a synchronizer on ``ring_clk``, and one on ``core_clk`` for the read
        side of the ring node's FIFOs
-     - clears the ring node, ``CODE_ADDR`` and both FIFOs. The request
-       table, passes and results go on.
+     - clears the ring node's flit path, ``CODE_ADDR`` and both FIFOs.
+       The request table, passes and results go on, and so does the ring
+       node's status snapshot, whose handshake and copy only the core
+       reset clears.
    * - cluster ``rst_n``
      - no pin of the block. The spine's second stage has a copy for every
        cluster, and each cluster registers it again at its port.

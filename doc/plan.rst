@@ -380,10 +380,10 @@ the search and pick over them, are more than half of the top:
 RTL freeze
 ----------
 
-The RTL is frozen at commit b97347d, the last change to ``rtl/``. The first
-routed runs of both levels (run e in runs/) and the review table called for no
-further RTL change that could be made without reworking the scheduler. A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit b97347d. The first routed runs of both levels
+(run e in runs/) and the review table called for no further RTL change that
+could be made without reworking the scheduler. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Changes after the freeze:
 
@@ -391,3 +391,8 @@ Changes after the freeze:
   takes bit 0 as 1, which it always is. Reason: run e's sign-off ``rtl`` check,
   where synthesis had removed those constant flops and 54 registers' next
   states no longer matched the RTL. The six testbench runs pass on it.
+- Commit 29cc3fa: the ring node's status snapshot handshake and copy are
+  cleared by the core reset alone. Reason: a failing test. After a ring reset
+  alone, the first ``STATUS`` and ``EPOCH`` reads served after the release
+  returned 0 while the core ran on with entries and complete epochs. The
+  testbench's ``ring_reset`` run fails on the RTL before it and passes on it.
