@@ -13,12 +13,13 @@ and four 256x64 context banks, four times: ``u_cluster_0`` (R0),
 The figures in these notes are from run s, release 1.0, unless another run
 is named: one clean ``make signoff`` of both levels with the hand-off views
 (run record "Run s: release 1.0, one clean build with the hand-off
-views"). The cluster ends ``SIGNOFF PASS``. The top ends
-``SIGNOFF OPEN`` on its mutants alone, a limit of the sign-off command's
-proof, while setup, hold, slew, clocks, size, IR drop, DRC and LVS pass.
-Flat timing across both levels passes. The cluster budgets of these notes
-(Clock latency, Cluster ports) are not all met; the misses are listed in
-Run s against the windows.
+views"). Run t, release 1.1, laid both levels out again for the ring
+node's mend, and these notes were not brought to its figures. In run t the
+cluster ends ``SIGNOFF PASS`` and the top ``SIGNOFF OPEN`` on its size and
+its mutants. Flat timing fails in run t on two ring inputs in shift mode
+(hold -1.9 ps at FF), and the cluster budgets miss by 1,324 (run record
+"Run t: release 1.1, the ring node's mend laid out"). The misses by class
+are counted on run s in Run s against the windows.
 
 Outline and pins
 ----------------

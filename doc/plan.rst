@@ -31,7 +31,7 @@ Levels
      - ``stibnite_cor``
      - 1
      - 9 x ``fakeram_256x128``
-     - 15,000 (61,738), over its limit
+     - 15,000 (61,641), over its limit
    * - cluster
      - ``cor_cluster``
      - ``u_cluster_0`` to ``u_cluster_3``
@@ -39,7 +39,7 @@ Levels
      - 23,000 each (32,660)
 
 The estimates come to about 107,000 cells flat, and the block as built to
-192,378 (sign-off's count, run s). Sizes below gives the limits.
+192,281 (sign-off's count, run t). Sizes below gives the limits.
 
 Each level has its own sign-off configuration (signoff/stibnite_cor.toml,
 signoff/cor_cluster.toml). The cluster is tested where it stands, by the
@@ -275,7 +275,7 @@ about 107,000 flat. Each level's limit is twice its estimate (30,000 and
 Sign-off counts cells without buffers and ties. The cluster meets its bar.
 The top does not, and stands open in the pending list: the first estimate
 left out the scheduler's per-entry state (design review, DR-13). Nothing is
-padded or cut to reach the estimates. The level figures are from run s
+padded or cut to reach the estimates. The level figures are from run t
 (``synth_stat.txt`` of each level and sign-off's size check).
 
 .. list-table::
@@ -288,8 +288,8 @@ padded or cut to reach the estimates. The level figures are from run s
      - Sign-off's bar
    * - top
      - 15,000
-     - 67,359
-     - 61,738
+     - 67,261
+     - 61,641
      - 45,000
    * - cluster
      - 23,000
@@ -298,8 +298,8 @@ padded or cut to reach the estimates. The level figures are from run s
      - 69,000
    * - flat
      - about 107,000
-     - 205,427
-     - 192,378
+     - 205,329
+     - 192,281
      -
 
 The unit tables below are from the synthesis of run p.

@@ -358,3 +358,25 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 81,195
      - 12,085.4
+   * - `t <2026-12-24-t-release.rst>`_
+     - 14d2e61
+     - cor_cluster
+     - release 1.1: clean build for the ring node's mend, sign-off (PASS); hand-off views beside the top's sign-off
+     - +4.2
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 37,303
+     - 4,926.2
+   * - `t <2026-12-24-t-release.rst>`_
+     - 14d2e61
+     - stibnite_cor
+     - release 1.1: clean build for the ring node's mend, sign-off (OPEN: size, mutants); flat hold -1.9 ps in shift mode
+     - +4.0
+     - 0
+     - +3.1
+     - 0
+     - clean
+     - 82,906
+     - 12,216.6

@@ -10,70 +10,86 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed top level, release 1.0 (run s)](runs/images/stibnite_cor_routed_s.png)
+![routed top level, release 1.1 (run t)](runs/images/stibnite_cor_routed_t.png)
 
-**Release 1.0 is commit 6f831fa, made by run s (tag `v1.0`). RTL frozen
-at b97347d, with one later change for a sign-off report (f821937, in the
-specification). The cluster is signed off; the top is not.** Run s is one
+**Release 1.1 is commit 14d2e61, made by run t (tag `v1.1`). RTL frozen
+at b97347d, with two later changes (f821937 for a sign-off report, 29cc3fa
+for the ring node's status copies, both in the specification). The cluster
+is signed off; the top is not.** Run t is one
 `make -j2 signoff NUM_THREADS=8 TOP_THREADS=12 SIGNOFF_FLAGS=--record` in a
-fresh clone from an empty build folder, with the hand-off views built in
-the same make (5 h 53 min; the make ends with an error only because the cluster budget check fails; the record in `runs/` says how the clone came to
-6f831fa during the run). `cor_cluster` ends `SIGNOFF PASS`.
-`stibnite_cor` ends `SIGNOFF OPEN`, 27 passed, with the mutants `tool:` row
-as its only open item: setup, hold, slew, clocks, size, IR drop, DRC and
-LVS pass at every corner in both modes. Of the project's own checks every
-one passes except the cluster budgets, which stand in `signoff/pending`
-with their figures. The hand-off views were written in the same make and each was read back
-(`PASS hand-off read-back`); the top's timing models differ from flat
-timing by more than 2 ps on most figures, each listed with its cause. The open items are listed below.
+fresh clone from an empty build folder, with `make handoff` run in the
+clone beside the top's sign-off (the record in `runs/` says how the clone
+came to 14d2e61 and why the make's own hand-off step was stopped).
+`cor_cluster` ends `SIGNOFF PASS`. `stibnite_cor` ends `SIGNOFF OPEN`, 26
+passed, open on its size (61,641 cells against a bar of 45,000) and the
+mutants `tool:` row, both in `signoff/pending`: setup, hold, slew, clocks,
+IR drop, DRC and LVS pass at every corner in both modes. Of the project's
+own checks two fail: the cluster budgets, and flat hold in shift mode on
+two ring inputs (-1.9 ps at FF), found after the layout and not repaired.
+Both stand in `signoff/pending` with their figures. The hand-off views were
+written and each was read back (`PASS hand-off read-back`); the top's
+timing models differ from flat timing by more than 2 ps on most figures,
+each listed with its cause. The open items are listed below.
 
 ## Targets and measured results
 
-Figures are from run s, the release run: `signoff run` on each level
+Figures are from run t, the release run: `signoff run` on each level
 (extracted wires, clocks propagated, 5% derates and the limits' uncertainty)
 and `make checks` on both, unless another run is named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +26.9 ps (SS, sign-off) | +3.3 ps (SS, sign-off); +3.3 ps flat | met |
-| Hold, SS and FF | 0 ps | +3.5 ps (FF, sign-off) | +3.9 ps (FF, sign-off); +3.2 ps flat (shift, FF) | met |
+| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off, `ret_data` outputs) | +4.0 ps (SS, sign-off); +4.0 ps flat | met |
+| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.1 ps (FF, sign-off); -1.9 ps flat (shift, FF, `ring_in_data[5]`) | met by sign-off; open in the flat check, in `signoff/pending` |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, sign-off) | met |
-| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 6 of 6 on RTL and both netlists (gatesim); sign-off's RTL simulation 21.2 s | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`, 108 of 108) | open at the top, in `signoff/pending` as a tool row |
+| Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 7 of 7 on RTL and both netlists (gatesim); sign-off's RTL simulation 34.6 s | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces` in run s, 108 of 108; run t's result in its record) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% | met |
-| Cells | limits twice the requirements' estimates of 23,000 (cluster) and 15,000 (top), about 107,000 flat; sign-off's bar 1.5 times the limit | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside), bar 69,000 | 67,359 at synthesis, 61,738 by sign-off, bar 45,000 (limit 30,000); flat 192,378 | open at the top, in `signoff/pending`; met in the cluster |
+| Cells | limits twice the requirements' estimates of 23,000 (cluster) and 15,000 (top), about 107,000 flat; sign-off's bar 1.5 times the limit | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside), bar 69,000 | 67,261 at synthesis, 61,641 by sign-off, bar 45,000 (limit 30,000); flat 192,281 | open at the top, in `signoff/pending`; met in the cluster |
 | Cluster utilization | 53% at RTL freeze | 53.3% at RTL freeze (`scripts/check_floorplan.py` on the placed cluster, window 52.5% to 53.5%); 59.0% routed by sign-off | | met |
 | Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist | 136 chains of 220 to 268 flops, flushed through the routed netlists of both levels | met |
-| SLVT share | at most 28% of cells | 0.01% | 1.6%; 0.57% flat | met |
-| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 561.0 ps flat at SS | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off), 43.7 ps flat | 75.3 ps flat at SS | met |
-| Clock slew | 60 ps at TT (limits) | 38.1 ps | 35.1 ps | met |
-| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 310.3 ps (`u_spine/_3333_/Y`), no pin over at any corner | met |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.41% | 5.62% | met |
-| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.37% | 2.05% at a cluster's supply pins (bump feed) | met; both levels 2.419% of 3% |
-| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 21.8 ps) | sign-off port skew 34.2 ps (limit 50.9); 1,298 flat misses of the derived cluster budgets over the four placements | open |
-| DRC, LVS, routing | clean | clean (11,880 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (153,374 markers of stock-block rules not judged) | met |
+| SLVT share | at most 28% of cells | 0.01% | 1.7%; 0.60% flat | met |
+| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 556.5 ps flat at SS | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off) | 71.1 ps flat at SS | met |
+| Clock slew | 60 ps at TT (limits) | 37.4 ps | 46.4 ps | met |
+| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 313.4 ps (`u_spine/_3328_/Y`), no pin over at any corner | met |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.43% | 6.44% | met |
+| Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.05% at a cluster's supply pins (bump feed) | met; both levels 2.410% of 3% |
+| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | sign-off port skew 26.3 ps (limit 50.9); 1,324 flat misses of the derived cluster budgets over the four placements | open |
+| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (154,608 markers of stock-block rules not judged) | met |
 
 The specification ("Sizes") gives the sizes against the estimates, with
 the cells of each unit from the synthesis.
 
 ## Open items
 
-- Top: in run s sign-off passes every check but the mutants `tool:` row.
-  Setup is met by +3.3 ps at SS, on the scheduler's search from
-  `job_select[0]`, and hold by +3.9 ps at FF. Signal slew reaches 310.3 of
-  320 ps in the spine. The margin fixes named for the closure rebuild (a job
-  select copy per search group, a designed buffer tree for the sample
-  broadcast, the return port registers at their pins) are not built.
-- The cluster budgets fail (1,298 misses of the budgets derived again
-  in the integration notes, on run s's flat sessions). Each cluster's
-  registers sit 14.8 to 16.9 ps before the top's at SS and 23.8 to 25.8 ps
-  at FF, and the hub registers arrive 16.1 to 45.8 ps after the cluster's
-  at FF against 0 to 10; return outputs, scan inputs and some issue inputs
-  leave their port windows (integration notes, Run s against the windows).
-  The flat
-  window, insertion and skew are met. The notes (Cluster ports, Next fix)
-  give the changes, which need a rebuild of both levels.
+- Top size: 61,641 cells by sign-off's count against a bar of 45,000 (1.5
+  times the limit of 30,000, twice the requirements' estimate of 15,000).
+  The scheduler's per-entry state and its searches come to about 35,000 on
+  their own, which the first estimate left out. With the four clusters the
+  block is 192,281 cells flat against the requirements' figure of about
+  107,000. Meeting the bar needs a scheduler rework, which is not made.
+- Flat hold in shift mode: `make checks` in run t finds `ring_in_data[5]`
+  and `ring_in_data[9]` into the ring node's code FIFO short by up to
+  1.9 ps at FF and 1.1 ps at SS. The flat sessions read the constraints
+  with no driving cell, where sign-off puts a BUFx2 at every input and
+  passes the same paths (+11.4 ps at SS). The routed top was not repaired;
+  the fix needs hold delay on the ring inputs and a new top layout.
+- Top margins: setup is met by +4.0 ps at SS, on the scheduler's search
+  from `job_select[2]`, and hold by +3.1 ps at FF. Signal slew reaches
+  313.4 of 320 ps in the spine. The margin fixes named for the closure
+  rebuild (a job select copy per search group, a designed buffer tree for
+  the sample broadcast, the return port registers at their pins) are not
+  built.
+- The cluster budgets fail (1,324 misses in run t of the budgets derived
+  again in the integration notes; 1,298 in run s). The misses by class were
+  counted on run s: each cluster's registers sit 14.8 to 16.9 ps before the
+  top's at SS and 23.8 to 25.8 ps at FF, and the hub registers arrive 16.1
+  to 45.8 ps after the cluster's at FF against 0 to 10; return outputs,
+  scan inputs and some issue inputs leave their port windows (integration
+  notes, Run s against the windows). The flat window, insertion and skew
+  are met. The notes (Cluster ports, Next fix) give the changes, which need
+  a rebuild of both levels.
 - The top's mutants stand in `signoff/pending` as a `tool:` row: the
   sign-off's equivalence proof stops at its CPU limit on the flattened top
   and leaves five survivors undecided (25 of 30 caught, 26 needed).
@@ -81,19 +97,19 @@ the cells of each unit from the synthesis.
   every top output trace unchanged over all bench runs and three seeds.
   The row was tried again with signoff 1.6d in run n, at c4e10b1, at
   d6e0714 (`--only mutants`, 609 s), at 6be2489 (616 s), at 3e141d0 with
-  patience raised from 4 to 48 (641 s), in run r, in run s, and beside run
-  s at 4805149 (1,353 s): the same 25 of 30, with the same five survivors
+  patience raised from 4 to 48 (641 s), in run r, in run s, beside run
+  s at 4805149 (1,353 s) and in run t (2,119 s): the same 25 of 30, with the same five survivors
   undecided, each proof ending at the command's CPU limit, which patience
   does not raise.
-- Hand-off views: written and read back in run s (GDS, abstract and models, both SDC
+- Hand-off views: written and read back in run t (GDS, abstract and models, both SDC
   files: PASS). The top's Liberty models differ from flat timing by more
-  than 2 ps on 1,796 of 1,816 figures at SS, 1,760 at TT and 1,691 at FF:
+  than 2 ps on 1,793 of 1,816 figures at SS, 1,759 at TT and 1,694 at FF:
   500 at each corner are the earliest output changes, which the model's one
   (late) clock-to-output arc overstates, by up to 120.2 ps at SS, so the
   chip must not take hold at its capture registers from the models; 496 are
-  the derates that the models leave out; 365 to 465 run through a cluster,
-  whose view stands in for its netlist; and 329 to 340 are not explained by
-  derate or cluster view (up to 31.2 ps at SS; not investigated). The
+  the derates that the models leave out; 372 to 458 run through a cluster,
+  whose view stands in for its netlist; and 326 to 340 are not explained by
+  derate or cluster view (up to 30.5 ps at SS; not investigated). The
   integration notes (Hand-off views) give the limits.
 - The SPEF of each level is one extraction, used for every corner, and the
   timing models carry no on-chip variation derate (integration notes,
