@@ -82,7 +82,7 @@ Timeline
      - 23:03
      - ``SIGNOFF OPEN`` on size and mutants, both in the pending list; the mutants check took 2,119 s
    * - own checks, mutant traces, scan flush, four-state run
-     - 23:08 (flat sessions)
+     - 23:27
      - see below
    * - hand-off views and read-back
      - 23:09
@@ -243,11 +243,11 @@ after the top's GDS, outside the make).
 Own checks
 ----------
 
-The make's own checks ran their four flat sessions (23:03 to 23:08:37),
-but its ``checks`` step then printed no verdicts and wrote no reports, and
-the sub-make went on to the scan flush; the cause was not found.
-``make checks`` was run again in the clone at 23:12 on the same flat
-sessions, with the scripts of the run's commit::
+The make's own checks ran their four flat sessions from 23:03 to 23:08:37
+and printed their verdicts only when the sub-make ended, at 23:27, after
+the scan flush, the four-state run and the mutant traces. ``make checks``
+was also run in the clone at 23:12, on the same flat sessions, before those
+verdicts appeared, and gave the same lines::
 
     FAIL flat_timing: 2 misses; setup WNS +4.0 ps (func_ss), hold WNS -1.9 ps (shift_ff)
     PASS clock_tree: insertion up to 556.5 ps, skew up to 71.1 ps
@@ -285,7 +285,18 @@ The cluster budgets fail with 1,324 misses (run s: 1,298). The misses were
 not counted by class in this run; the integration notes count run s's. The
 miss stays in ``signoff/pending``.
 
-The scan flush of the cluster passed (``SCAN PASS cor_cluster``, 162 s). The top's scan flush, the four-state run and the mutant traces were still running when this record was written; their results follow in the next commit.
+The scan flush, the four-state run and the mutant traces, in the same
+sub-make::
+
+    SCAN PASS cor_cluster (162 s)
+    SCAN PASS stibnite_cor (451 s)
+    XPROP PASS
+    PASS mutant_traces: 126 of 126 traces of mutants 7, 10, 14, 19, 26, 103 equal the unmutated design's over 7 runs and 3 seeds
+
+The make took 5 h 47 min (``/usr/bin/time -v``), with a largest resident
+set of 37,925,692 kB, and exited with status 2: its recipe shell was
+stopped at 23:08, and the checks step fails on flat timing and the cluster
+budgets.
 
 Hand-off views
 --------------
@@ -320,9 +331,8 @@ What failed or went unchecked
   (2,119 s), the same five undecided.
 - The cluster did not repeat run s with unchanged inputs; the cause was not
   looked for.
-- The make's checks step left no reports; the checks were run again by
-  hand on the make's flat sessions. The make's hand-off step was stopped,
-  and the hand-off ran beside it instead.
+- The make's hand-off step was stopped, and the hand-off ran beside the
+  top's sign-off instead.
 - The margin fixes named for the closure rebuild were not built, and the
   band's extra M8 straps are not built.
 - DRC ran on the windows that sign-off draws (238 of the top's 1,190).

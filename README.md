@@ -43,7 +43,7 @@ and `make checks` on both, unless another run is named.
 | Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.1 ps (FF, sign-off); -1.9 ps flat (shift, FF, `ring_in_data[5]`) | met by sign-off; open in the flat check, in `signoff/pending` |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, sign-off) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 7 of 7 on RTL and both netlists (gatesim); sign-off's RTL simulation 34.6 s | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces` in run s, 108 of 108; run t's result in its record) | open at the top, in `signoff/pending` as a tool row |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`, 126 of 126) | open at the top, in `signoff/pending` as a tool row |
 | Coverage | 90% lines and branches | 100%, 99.6% | 99.8%, 99.2% | met |
 | Cells | limits twice the requirements' estimates of 23,000 (cluster) and 15,000 (top), about 107,000 flat; sign-off's bar 1.5 times the limit | 34,517 at synthesis, 32,660 by sign-off (buffers and ties aside), bar 69,000 | 67,261 at synthesis, 61,641 by sign-off, bar 45,000 (limit 30,000); flat 192,281 | open at the top, in `signoff/pending`; met in the cluster |
 | Cluster utilization | 53% at RTL freeze | 53.3% at RTL freeze (`scripts/check_floorplan.py` on the placed cluster, window 52.5% to 53.5%); 59.0% routed by sign-off | | met |
