@@ -98,6 +98,33 @@ proc path_rows {side count} {
     return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
 }
 
+# CLOCK GATES IN SHIFT
+# Each ICG has a conditional clock arc to GCLK, "when (ENA) + (!ENA * SE)". With scan_en held at 1
+# by the shift mode's case analysis, OpenSTA passes no rising edge through the gate, so every
+# register behind a clock gate would be left without a clock in shift, and the SDC's port
+# references (the register nearest the mean arrival) would be chosen from the ungated registers
+# alone. The session therefore reads a copy of each sequential library with the condition taken
+# off that arc (the arc that follows "timing_type : combinational_fall"), and the case analysis
+# stays on the ports, as the SDC writes it. A library that does not have exactly one such
+# condition on each clock gate stops the session.
+proc open_gates {library folder} {
+    set in [open $library]
+    set text [read $in]
+    close $in
+    set pattern {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    set gates [regexp -all {cell \(ICG} $text]
+    set conditions [regsub -all $pattern $text {\1} text]
+    if {$gates == 0 || $conditions != $gates} {
+        error "[file tail $library]: $conditions conditional clock arcs on $gates clock gates, expected one on each"
+    }
+    file mkdir $folder
+    set copy $folder/[file tail $library]
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    return $copy
+}
+
 proc run_session {} {
     global register_pin_of
 
@@ -140,6 +167,9 @@ proc run_session {} {
     }
     lappend libraries [need_file $macro_dir/fakeram_256x64.lib] [need_file $macro_dir/fakeram_256x128.lib]
     foreach library $libraries {
+        if {[string match *_SEQ_* [file tail $library]]} {
+            set library [open_gates $library $out_dir/liberty]
+        }
         read_liberty $library
     }
 
@@ -179,28 +209,6 @@ proc run_session {} {
     read_sdc $sdc_file
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
-    }
-
-    # SHIFT CLOCK GATES
-    # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave most
-    # registers without a clock in shift. scan_en is therefore held at the scan flops' SE pins
-    # instead of at the port, and the clock gates' SE pins stay free.
-    if {$mode eq "shift" && [llength [get_ports -quiet scan_en]]} {
-        set gate_enables {}
-        foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-            dict set gate_enables [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == SE"]] 1
-        }
-        unset_case_analysis [get_ports scan_en]
-        set held {}
-        foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
-            if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "SE"
-                && ![dict exists $gate_enables [get_full_name $pin]]} {
-                lappend held $pin
-            }
-        }
-        if {[llength $held]} {
-            set_case_analysis 1 $held
-        }
     }
 
     # The banks have a typical view only. The cluster's own constraints give them 10%, which
