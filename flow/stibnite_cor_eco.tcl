@@ -102,3 +102,234 @@ proc flat_port_hold_after_extraction {command code result op} {
     }
 }
 trace add execution read_routed_timing leave flat_port_hold_after_extraction
+
+# CLUSTER PORT WINDOWS
+# The integration notes (Cluster ports) give each cluster port a window, in ps after the mean
+# clock arrival at the copy's registers: an input must arrive within it, and the top must take
+# an output launched anywhere in it. Sign-off times the top against the cluster's Liberty view
+# and cannot see these windows; make checks judges them flat. In run t the top met its timing
+# while 69 scan inputs and 33 issue and code inputs arrived before 70 ps at FF, and 132 return
+# outputs needed their data later than 20 ps at SS or FF (the hub registers are clocked after the
+# copy's mean), so a cluster launching early in its window would miss hold at the top.
+#
+# After the ECO's own repairs, each such port gets a chain of delay buffers on the top's side,
+# beside its cluster pin: ahead of an input pin, behind an output pin. The copy's mean is taken
+# as its clock pin's midway arrival plus the cluster's mean internal latency (the views' latency
+# file): on run t's patched database this gave 468.3 ps at SS and 278.7 ps at FF for u_cluster_0,
+# where run t's flat sessions read 469.8 and 278.5. Inputs are measured at the cluster pin, before
+# the wire inside, and outputs' required times there, after it, so both read a little worse than
+# the flat check's cells just inside the pin. A buffer goes in only while the input's late arrival
+# at SS stays inside its window and the setup slack through the pin stays above the floor.
+set window_budgets {rst_n {70 450} smp_* {70 450} code_* {70 450} issue_* {70 450} scan_in* {70 730}
+                    ret_* {20 300} scan_out* {20 300}}
+set window_input_margin 2              ;# ps past the earliest bound, on the estimated mean
+set window_late_margin 10              ;# ps inside the latest bound, at SS
+set window_output_margin 10            ;# ps inside the earliest bound, on the estimated mean
+set window_setup_floor 30              ;# ps of setup slack through the pin
+set window_buffer BUFx2_ASAP7_75t_R    ;# the cell that the hold repair uses
+set window_step {ss 20 ff 12}          ;# ps a buffer is taken to add, a little over its delay
+set window_rounds 4
+set window_max_chain 10
+set window_report $build_dir/eco_windows.rpt
+
+proc window_of {port} {
+    foreach {pattern window} $::window_budgets {
+        if {[string match $pattern $port]} {
+            return $window
+        }
+    }
+    return {}
+}
+
+# {corner ps}: each copy's estimated register mean.
+proc copy_register_means {} {
+    set means {}
+    foreach corner {ss ff} {
+        set channel [open $::env(CLUSTER_VIEWS)/cor_cluster_latency_$corner.txt]
+        set latency [string trim [read $channel]]
+        close $channel
+        foreach cluster [get_cells -filter "ref_name==cor_cluster"] {
+            set pin [get_pins [get_full_name $cluster]/core_clk]
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $arrival core_clk $corner]} {
+                error "eco: no core_clk arrival at [get_full_name $pin] at $corner"
+            }
+            dict set means [get_full_name $cluster] $corner [expr {1e12 * [dict get $arrival core_clk $corner] + $latency}]
+        }
+    }
+    return $means
+}
+
+# {corner {early late required_early}} in ps at a pin: the earliest and latest data arrival and
+# the latest of the hold required times, over both transitions and every launching clock.
+proc pin_windows {pin} {
+    get_property $pin slack_min
+    get_property $pin slack_max
+    set found {}
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                set paths [$vertex path_iterator $edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ (\S+) [\^v](min|max) } [$path tag] -> corner kind] || [string match "*(clock*" [$path tag]]} continue
+                    set arrival [expr {1e12 * [$path arrival]}]
+                    set required [expr {1e12 * [$path required]}]
+                    if {abs($arrival) > 1e20} continue
+                    if {[dict exists $found $corner]} {
+                        lassign [dict get $found $corner] early late need
+                    } else {
+                        lassign {inf -inf -inf} early late need
+                    }
+                    if {$kind eq "min"} {
+                        set early [expr {min($early, $arrival)}]
+                        if {abs($required) < 1e20} {
+                            set need [expr {max($need, $required)}]
+                        }
+                    } else {
+                        set late [expr {max($late, $arrival)}]
+                    }
+                    dict set found $corner [list $early $late $need]
+                }
+                $paths finish
+            }
+        }
+    }
+    return $found
+}
+
+# Buffers still wanted at a port pin (0 when its window is met or no room is left), and why.
+proc window_need {pin direction window means} {
+    global window_input_margin window_late_margin window_output_margin window_setup_floor window_step
+    lassign $window earliest latest
+    set times [pin_windows $pin]
+    if {![dict exists $times ss] || ![dict exists $times ff]} {
+        return {0 untimed}
+    }
+    set count 0
+    set shortfall {}
+    foreach corner {ss ff} {
+        lassign [dict get $times $corner] early late need
+        set mean [dict get $means $corner]
+        if {$direction eq "input"} {
+            set short [expr {$earliest + $window_input_margin - ($early - $mean)}]
+        } else {
+            if {$need eq "-inf"} continue
+            set short [expr {($need - $mean) - ($earliest - $window_output_margin)}]
+        }
+        if {$short > 0} {
+            set count [expr {max($count, int(ceil($short / [dict get $window_step $corner])))}]
+            lappend shortfall [format "%s %.1f" $corner $short]
+        }
+    }
+    if {$count == 0} {
+        return {0 met}
+    }
+    set room [expr {int(floor(([get_property $pin slack_max] - $window_setup_floor) / [dict get $window_step ss]))}]
+    if {$direction eq "input"} {
+        lassign [dict get $times ss] early late need
+        set late_room [expr {int(floor(($latest - $window_late_margin - ($late - [dict get $means ss])) / [dict get $window_step ss]))}]
+        set room [expr {min($room, $late_room)}]
+    }
+    set count [expr {max(0, min($count, $room))}]
+    return [list $count "short [join $shortfall {, }]; room $room"]
+}
+
+# One delay buffer between a cluster pin and the top's side of its net, placed at the pin.
+proc window_buffer_at {iterm direction index} {
+    global window_buffer
+    set net [$iterm getNet]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$direction eq "input"} {
+        set loads [list $pin]
+    } else {
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    }
+    insert_buffer -buffer_cell $window_buffer -net [$net getName] -load_pins $loads \
+        -buffer_name budget_hold_$index -net_name budget_hold_net_$index
+    # The new buffer drives the input pin, or is the only load of the output pin's net.
+    set buffer NULL
+    if {$direction eq "input"} {
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set buffer [$other getInst] }
+        }
+    } else {
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} { set buffer [$other getInst] }
+        }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $window_buffer} {
+        error "eco: no delay buffer found beside [get_full_name $pin]"
+    }
+    lassign [iterm_location $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc meet_cluster_windows {} {
+    global window_rounds window_max_chain window_report
+    set block [ord::get_db_block]
+    set means [copy_register_means]
+    set ports {}
+    foreach cluster [$block getInsts] {
+        if {[[$cluster getMaster] getName] ne "cor_cluster"} continue
+        foreach iterm [$cluster getITerms] {
+            set port [[$iterm getMTerm] getName]
+            set window [window_of [regsub {\[\d+\]$} $port {}]]
+            if {$window eq {} || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            lappend ports [list $iterm [expr {[$iterm isOutputSignal] ? "output" : "input"}] $window \
+                               [dict get $means [$cluster getName]]]
+        }
+    }
+    set chains {}
+    set index 0
+    for {set round 0} {$round < $window_rounds} {incr round} {
+        set added 0
+        set wanted {}
+        foreach entry $ports {
+            lassign $entry iterm direction window copy_means
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lassign [window_need [get_pins $name] $direction $window $copy_means] count reason
+            set have [expr {[dict exists $chains $name] ? [lindex [dict get $chains $name] 0] : 0}]
+            set count [expr {min($count, $window_max_chain - $have)}]
+            dict set chains $name [list $have $reason]
+            if {$count > 0} {
+                lappend wanted [list $iterm $direction $name $count $have $reason]
+            }
+        }
+        foreach entry $wanted {
+            lassign $entry iterm direction name count have reason
+            for {set k 0} {$k < $count} {incr k} {
+                window_buffer_at $iterm $direction $index
+                incr index
+            }
+            dict set chains $name [list [expr {$have + $count}] $reason]
+            incr added $count
+        }
+        puts "eco: cluster port windows, round $round: $added delay buffers at [llength $wanted] pins"
+        if {$added == 0} break
+    }
+    # The last round's reasons describe each pin as it was left.
+    set report [open $window_report w]
+    puts $report "cluster port windows: delay buffers ($::window_buffer) beside each cluster pin, and the pin as left"
+    puts $report "copy register means estimated (ps): $means"
+    set total 0
+    foreach name [lsort -dictionary [dict keys $chains]] {
+        lassign [dict get $chains $name] have reason
+        if {$have == 0 && $reason in {met untimed}} continue
+        puts $report "  $name: $have buffers; $reason"
+        incr total $have
+    }
+    puts $report "eco: $total delay buffers at cluster ports"
+    close $report
+    puts "eco: $total delay buffers at cluster ports, see $window_report"
+    return $total
+}
+
+# The windows are met after the ECO's own repairs, ahead of its legalization.
+proc cluster_windows_before_legalization {command op} {
+    meet_cluster_windows
+    trace remove execution legalize_changed enter cluster_windows_before_legalization
+}
+trace add execution legalize_changed enter cluster_windows_before_legalization

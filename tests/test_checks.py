@@ -387,6 +387,24 @@ def small_libraries():
     return cells, macros
 
 
+# A clock gate as the kit's sequential libraries write it: its falling clock arc to GCLK carries
+# the condition that the flat session takes off.
+def gate_library(name, condition='when : "(ENA) + (!ENA * SE)";'):
+    return LIBRARY_HEAD.format(name=name) + f"""
+  cell (ICGx1_ASAP7_75t_R) {{ area : 0.2916; clock_gating_integrated_cell : "latch_posedge_precontrol";
+    pin (CLK) {{ direction : input; clock : true; clock_gate_clock_pin : true; capacitance : 0.5; }}
+    pin (ENA) {{ direction : input; clock_gate_enable_pin : true; capacitance : 0.5; }}
+    pin (SE) {{ direction : input; clock_gate_test_pin : true; capacitance : 0.5; }}
+    pin (GCLK) {{ direction : output; clock_gate_out_pin : true; function : "CLK & (ENA | SE)";
+      timing () {{ related_pin : "CLK"; timing_sense : positive_unate; timing_type : combinational_fall;
+        {condition}
+        cell_fall (scalar) {{ values ("20"); }} fall_transition (scalar) {{ values ("10"); }} }}
+      timing () {{ related_pin : "CLK"; timing_sense : positive_unate; timing_type : combinational_rise;
+        cell_rise (scalar) {{ values ("20"); }} rise_transition (scalar) {{ values ("10"); }} }} }} }}
+}}
+"""
+
+
 CLUSTER_NETLIST = """module cor_cluster (core_clk, smp_valid, ret_valid);
   input core_clk;
   input smp_valid;
@@ -459,7 +477,10 @@ def small_kit(tmp_path):
                            "SIMPLE_%s_SS_nldm_211120", "SEQ_%s_SS_nldm_220123")]
     (lib_dir / names[0]).write_text(cells)
     for index, name in enumerate(names[1:]):
-        (lib_dir / name).write_text(f'library (spare_{index}) {{ time_unit : "1ps"; capacitive_load_unit (1, ff); }}\n')
+        if "_SEQ_" in name:
+            (lib_dir / name).write_text(gate_library(f"gates_{index}"))
+        else:
+            (lib_dir / name).write_text(f'library (spare_{index}) {{ time_unit : "1ps"; capacitive_load_unit (1, ff); }}\n')
     (tmp_path / "cor_cluster.v").write_text(CLUSTER_NETLIST)
     (tmp_path / "stibnite_cor.v").write_text(TOP_NETLIST)
     (tmp_path / "flat.sdc").write_text(CONSTRAINTS)
@@ -487,6 +508,42 @@ def test_flat_session_fails_with_one_spef(small_kit):
     result = flat_session(small_kit, "func", small_kit / "flat.sdc", CHECKS_TOP_SPEF=str(small_kit / "top.spef"))
     assert result.returncode != 0
     assert "both levels' SPEF or neither" in result.stdout
+
+
+def test_flat_session_fails_on_a_clock_gate_without_its_condition(small_kit):
+    seq = small_kit / "lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+    seq.write_text(gate_library("gates_plain", condition=""))
+    result = flat_session(small_kit, "shift", small_kit / "flat.sdc")
+    assert result.returncode != 0
+    assert "0 conditional clock arcs on 1 clock gates" in result.stdout
+    assert not (small_kit / "flat/shift_ss/summary.txt").exists()
+
+
+def test_flat_session_clocks_a_gated_register_in_shift(small_kit):
+    # The ring register behind a clock gate whose test enable the shift mode holds at 1.
+    gated = TOP_NETLIST.replace("ring_out_valid);\n  input core_clk;", "ring_out_valid, scan_en);\n  input scan_en;\n  input core_clk;") \
+        .replace("DFFHQNx1_ASAP7_75t_R ring_reg (.CLK(ring_clk)",
+                 "ICGx1_ASAP7_75t_R ring_gate (.CLK(ring_clk), .ENA(ring_in_valid), .SE(scan_en), .GCLK(ring_gclk));\n"
+                 "  DFFHQNx1_ASAP7_75t_R ring_reg (.CLK(ring_gclk)")
+    assert "ring_gate" in gated and "input scan_en" in gated
+    (small_kit / "gated.v").write_text(gated)
+    # The ring ports count from the register nearest the ring clock's mean arrival, as the top's
+    # constraints write them; the gated register is the only one, so it must be chosen.
+    referenced = CONSTRAINTS.replace("set_input_delay -clock ring_clk -max 4000 [get_ports ring_in_valid]\n"
+                                     "set_input_delay -clock ring_clk -min 30 [get_ports ring_in_valid]\n",
+                                     "source /opt/signoff/sdc.tcl\n"
+                                     "set_input_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports ring_in_valid]\n"
+                                     "set_input_delay {*}[at_mean_arrival ring_clk] -min 30 [get_ports ring_in_valid]\n")
+    assert "at_mean_arrival" in referenced
+    (small_kit / "shift.sdc").write_text("set_case_analysis 1 [get_ports scan_en]\n" + referenced)
+    result = flat_session(small_kit, "shift", small_kit / "shift.sdc", CHECKS_TOP_NETLIST=str(small_kit / "gated.v"),
+                          CHECKS_CLOCKS="propagated")
+    assert result.returncode == 0, result.stdout + result.stderr
+    summary = (small_kit / "flat/shift_ss/summary.txt").read_text()
+    assert "unclocked_registers 0\n" in summary
+    assert "reference_ring_clk ring_reg/CLK\n" in summary
+    sinks = (small_kit / "flat/shift_ss/clock_sinks.tsv").read_text()
+    assert "flop\tring_clk\tring_reg/CLK" in sinks
 
 
 def test_placed_netlist_fails_without_a_database(tmp_path):

@@ -210,6 +210,14 @@ proc run_session {} {
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
     }
+    # The register that the constraints chose as each clock's port reference, for the summary.
+    set references {}
+    if {[array exists ::clock_arrival::chosen]} {
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            lassign [split $key ,] clock pin
+            dict lappend references $clock $pin
+        }
+    }
 
     # The banks have a typical view only. The cluster's own constraints give them 10%, which
     # the top's file does not name.
@@ -435,7 +443,13 @@ proc run_session {} {
                              unloaded_drivers $unloaded unclocked_registers $unclocked \
                              setup_wns $setup_wns setup_tns $setup_tns \
                              setup_failing $setup_failing hold_wns $hold_wns hold_tns $hold_tns \
-                             hold_failing $hold_failing complete 1] {
+                             hold_failing $hold_failing] {
+        puts $out "$key $value"
+    }
+    dict for {clock pins} $references {
+        puts $out "reference_$clock [join $pins ,]"
+    }
+    foreach {key value} [list complete 1] {
         puts $out "$key $value"
     }
     close $out

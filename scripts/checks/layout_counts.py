@@ -75,7 +75,7 @@ def check(arguments, lines, problems):
     for level, path, _ in levels:
         figures[level] = count(load_block(path, arguments.lef), hold_name)
         lines.append(f"{level}: {path}")
-    lines.append(f"hold buffers are instances named {arguments.hold_name}, as repair_timing -hold names them")
+    lines.append(f"hold buffers are instances named {arguments.hold_name}: repair_timing -hold, the hold patch and the ECO's delay buffers at the cluster port windows")
     lines.append("")
 
     lines.append(f"{'level':14} {'cells':>8} {'area um2':>10} {'hold':>6} {'hold um2':>9} {'hold %':>7} {'limit':>6} "
@@ -123,7 +123,10 @@ def main():
     parser.add_argument("--cluster", default="build/cor_cluster/final.odb", help=".odb, or .def with --lef")
     parser.add_argument("--top", default="build/stibnite_cor/final.odb", help=".odb, or .def with --lef")
     parser.add_argument("--lef", action="append", default=[], help="LEF for a DEF, technology first")
-    parser.add_argument("--hold-name", default=r"hold\d+", help="regular expression for a hold buffer's own name")
+    # repair_timing -hold names its buffers holdN; the hold patch and the ECO's delay buffers at the
+    # cluster port windows are named patch_hold_N and budget_hold_N, and count as hold buffers too.
+    parser.add_argument("--hold-name", default=r"(?:hold|patch_hold_|budget_hold_)\d+",
+                        help="regular expression for a hold buffer's own name")
     parser.add_argument("--cluster-hold-pct", type=float, default=8.0)
     parser.add_argument("--top-hold-pct", type=float, default=10.0)
     parser.add_argument("--slvt-pct", type=float, default=28.0)
