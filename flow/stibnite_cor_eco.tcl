@@ -112,23 +112,27 @@ trace add execution read_routed_timing leave flat_port_hold_after_extraction
 # outputs needed their data later than 20 ps at SS or FF (the hub registers are clocked after the
 # copy's mean), so a cluster launching early in its window would miss hold at the top.
 #
-# After the ECO's own repairs, each such port gets a chain of delay buffers on the top's side,
-# beside its cluster pin: ahead of an input pin, behind an output pin. The copy's mean is taken
-# as its clock pin's midway arrival plus the cluster's mean internal latency (the views' latency
-# file): on run t's patched database this gave 468.3 ps at SS and 278.7 ps at FF for u_cluster_0,
-# where run t's flat sessions read 469.8 and 278.5. Inputs are measured at the cluster pin, before
-# the wire inside, and outputs' required times there, after it, so both read a little worse than
-# the flat check's cells just inside the pin. A buffer goes in only while the input's late arrival
-# at SS stays inside its window and the setup slack through the pin stays above the floor.
+# After the ECO's own repairs, each such port gets a chain of delay buffers on the top's side of
+# its cluster pin: ahead of an input pin, behind an output pin, spread along the wire as repeaters
+# (spread_chain says why). The copy's mean is taken as its clock pin's midway arrival plus the
+# cluster's mean internal latency (the views' latency file): on run t's patched database this gave
+# 468.3 ps at SS and 278.7 ps at FF for u_cluster_0, where run t's flat sessions read 469.8 and
+# 278.5. Each round is timed on wires estimated from the placement. The first try of run u timed
+# the rounds on the extraction that the ECO opened, which does not describe the nets that the
+# buffers split: 68 scan inputs then came out up to 82.7 ps past their latest bound at SS in the
+# flat check, and two first buffers over the slew limit. Inputs are measured at the cluster pin,
+# before the wire inside, and outputs' required times there, after it, so both read a little worse
+# than the flat check's cells just inside the pin. A buffer goes in only while the input's late
+# arrival at SS stays inside its window and the setup slack through the pin stays above the floor.
 set window_budgets {rst_n {70 450} smp_* {70 450} code_* {70 450} issue_* {70 450} scan_in* {70 730}
                     ret_* {20 300} scan_out* {20 300}}
-set window_input_margin 2              ;# ps past the earliest bound, on the estimated mean
-set window_late_margin 10              ;# ps inside the latest bound, at SS
+set window_input_margin 5              ;# ps past the earliest bound, on the estimated mean
+set window_late_margin 15              ;# ps inside the latest bound, at SS
 set window_output_margin 10            ;# ps inside the earliest bound, on the estimated mean
 set window_setup_floor 30              ;# ps of setup slack through the pin
 set window_buffer BUFx2_ASAP7_75t_R    ;# the cell that the hold repair uses
 set window_step {ss 20 ff 12}          ;# ps a buffer is taken to add, a little over its delay
-set window_rounds 4
+set window_rounds 5
 set window_max_chain 10
 set window_report $build_dir/eco_windows.rpt
 
@@ -143,6 +147,8 @@ proc window_of {port} {
 
 # {corner ps}: each copy's estimated register mean.
 proc copy_register_means {} {
+    # The arrivals are read off the timing graph, which must be brought up to date first.
+    sta::worst_slack_cmd max
     set means {}
     foreach corner {ss ff} {
         set channel [open $::env(CLUSTER_VIEWS)/cor_cluster_latency_$corner.txt]
@@ -267,10 +273,72 @@ proc window_buffer_at {iterm direction index} {
     return $buffer
 }
 
+# A chain's buffers are spread along the wire that it lengthens, as repeaters: an input's from its
+# top driver to the pin, an output's from the pin towards its loads, each buffer driving an equal
+# share of the distance. Left in a heap at the pin, the first buffer of an input took the whole
+# wire from the port's input buffer: in the first try of run u, two scan inputs' first buffers saw
+# 365.5 and 340.7 ps of slew at SS, over the 320 ps limit.
+proc chain_of {iterm direction} {
+    set chain {}
+    set net [$iterm getNet]
+    while {1} {
+        set next NULL
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {![string match budget_hold_* [$inst getName]]} continue
+            if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+                set next $inst
+            }
+        }
+        if {$next eq "NULL"} break
+        lappend chain $next
+        set net [[$next findITerm [expr {$direction eq "input" ? "A" : "Y"}]] getNet]
+    }
+    # The far end: the input's top driver, or the centre of the output's loads.
+    set far {}
+    foreach other [$net getITerms] {
+        if {[lsearch -exact $chain [$other getInst]] >= 0} continue
+        if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+            lappend far [iterm_location $other]
+        }
+    }
+    if {$direction eq "input" && ![llength $far]} {
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend far [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return [list $chain $far]
+}
+
+proc spread_chain {iterm direction} {
+    lassign [chain_of $iterm $direction] chain far
+    set count [llength $chain]
+    if {$count == 0 || ![llength $far]} {
+        return 0
+    }
+    lassign [iterm_location $iterm] pin_x pin_y
+    set far_x 0
+    set far_y 0
+    foreach point $far {
+        lassign $point x y
+        set far_x [expr {$far_x + $x / double([llength $far])}]
+        set far_y [expr {$far_y + $y / double([llength $far])}]
+    }
+    # The chain is listed from the pin outwards. An input's buffer k from the pin sits k/count of
+    # the way to its driver; an output's sits k/count of the way to its loads.
+    set k 0
+    foreach buffer $chain {
+        set share [expr {double($k) / $count}]
+        $buffer setLocation [expr {round($pin_x + $share * ($far_x - $pin_x))}] [expr {round($pin_y + $share * ($far_y - $pin_y))}]
+        incr k
+    }
+    return $count
+}
+
 proc meet_cluster_windows {} {
     global window_rounds window_max_chain window_report
     set block [ord::get_db_block]
-    set means [copy_register_means]
     set ports {}
     foreach cluster [$block getInsts] {
         if {[[$cluster getMaster] getName] ne "cor_cluster"} continue
@@ -278,19 +346,23 @@ proc meet_cluster_windows {} {
             set port [[$iterm getMTerm] getName]
             set window [window_of [regsub {\[\d+\]$} $port {}]]
             if {$window eq {} || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-            lappend ports [list $iterm [expr {[$iterm isOutputSignal] ? "output" : "input"}] $window \
-                               [dict get $means [$cluster getName]]]
+            lappend ports [list $iterm [expr {[$iterm isOutputSignal] ? "output" : "input"}] $window [$cluster getName]]
         }
     }
+    # Every round is timed on wires estimated from the placement, so that the new buffers and the
+    # nets that they split are timed alike, and the means with them; the extraction that the ECO
+    # opened does not describe them.
     set chains {}
     set index 0
     for {set round 0} {$round < $window_rounds} {incr round} {
+        estimate_parasitics -placement
+        set means [copy_register_means]
         set added 0
         set wanted {}
         foreach entry $ports {
-            lassign $entry iterm direction window copy_means
+            lassign $entry iterm direction window copy
             set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            lassign [window_need [get_pins $name] $direction $window $copy_means] count reason
+            lassign [window_need [get_pins $name] $direction $window [dict get $means $copy]] count reason
             set have [expr {[dict exists $chains $name] ? [lindex [dict get $chains $name] 0] : 0}]
             set count [expr {min($count, $window_max_chain - $have)}]
             dict set chains $name [list $have $reason]
@@ -307,13 +379,18 @@ proc meet_cluster_windows {} {
             dict set chains $name [list [expr {$have + $count}] $reason]
             incr added $count
         }
-        puts "eco: cluster port windows, round $round: $added delay buffers at [llength $wanted] pins"
+        set spread 0
+        foreach entry $ports {
+            lassign $entry iterm direction
+            incr spread [spread_chain $iterm $direction]
+        }
+        puts "eco: cluster port windows, round $round: $added delay buffers at [llength $wanted] pins, $spread spread along their wires"
         if {$added == 0} break
     }
     # The last round's reasons describe each pin as it was left.
     set report [open $window_report w]
-    puts $report "cluster port windows: delay buffers ($::window_buffer) beside each cluster pin, and the pin as left"
-    puts $report "copy register means estimated (ps): $means"
+    puts $report "cluster port windows: delay buffers ($::window_buffer) along the top's side of each cluster pin, and the pin as left"
+    puts $report "copy register means estimated (ps), last round: $means"
     set total 0
     foreach name [lsort -dictionary [dict keys $chains]] {
         lassign [dict get $chains $name] have reason
