@@ -10,16 +10,14 @@ and four 256x64 context banks, four times: ``u_cluster_0`` (R0),
 ``core_clk`` runs at 982.08 MHz and the register ring's ``ring_clk`` at
 100 MHz.
 
-The figures in these notes are from run s, release 1.0, unless another run
-is named: one clean ``make signoff`` of both levels with the hand-off views
-(run record "Run s: release 1.0, one clean build with the hand-off
-views"). Run t, release 1.1, laid both levels out again for the ring
-node's mend, and these notes were not brought to its figures. In run t the
-cluster ends ``SIGNOFF PASS`` and the top ``SIGNOFF OPEN`` on its size and
-its mutants. Flat timing fails in run t on two ring inputs in shift mode
-(hold -1.9 ps at FF), and the cluster budgets miss by 1,324 (run record
-"Run t: release 1.1, the ring node's mend laid out"). The misses by class
-are counted on run s in Run s against the windows.
+The figures in these notes are from run u unless another run is named
+(run record "Run u: the top's ECO again, with delay buffers at the cluster
+ports"). Run u made the top again from its ECO on, on run t's routed
+database; the cluster and the top's stages up to routing are run t's
+(release 1.1, run record "Run t: release 1.1, the ring node's mend laid
+out"). In run u the top ends ``SIGNOFF FAIL`` on signal slew at two delay
+buffers of its ECO, and open on its size and its mutants; flat timing
+passes in both modes, and the cluster budgets miss by 690.
 
 Outline and pins
 ----------------
@@ -101,7 +99,7 @@ Layers, halos and keep-outs
      - power only, with the supply pins on M9
      - none
 
-Routing stops at M7 at the top and at M5 in the cluster. In run s the top's
+Routing stops at M7 at the top and at M5 in the cluster. In run u the top's
 signal wires lie on M2 to M7 and the cluster's on M2 to M5. The cluster's
 abstract obstructs M1 to M5 over its whole outline, so the top reaches a
 cluster only at its pins and crosses it on M6 and M7.
@@ -175,11 +173,12 @@ less the cluster's own mean latency, which the final cluster views give.
 While the pins are early the stage adds ``BUFx4`` delay buffers at the hub,
 and while they are late it adds ``BUFx12`` delay buffers ahead of the top's
 own tree. It stops when the pins are within 12 ps of the aim or a step
-crosses it. In run s the trunk alone was late (cluster pins at 229.4 ps
-against an aim of 221.9 ps in the stage's estimate) and the stage put two
-delay buffers ahead of the top's tree and none at the hub. After routing,
-the ECO gives a ``BUFx4`` to any top leaf that arrives more than 65 ps
-before the cluster registers' mean, and in run s it found none. The trunk
+crosses it. In run t, whose tree run u keeps, the trunk alone was late
+(cluster pins at 229.7 ps against an aim of 226.3 ps in the stage's
+estimate) and the stage put one delay buffer ahead of the top's tree and
+none at the hub. After routing, the ECO gives a ``BUFx4`` to any top leaf
+that arrives more than 65 ps before the cluster registers' mean, and in run
+u it found none. The trunk
 has no layer rule of its own and is routed like any clock net, on M5 and
 below in run q; the plan's M6 and M7 are not used.
 
@@ -261,92 +260,93 @@ SRAM clock pins
    to the top's window, which a bank meets when it stays within its
    cluster's own window.
 
-.. list-table:: Clock latency targets and run s, ps
+.. list-table:: Clock latency targets and run u, ps
    :header-rows: 1
 
    * - Target
      - SS
      - FF
      - Margin
-     - Run s, SS
-     - Run s, FF
+     - Run u, SS
+     - Run u, FF
    * - every flop and SRAM clock pin, spread
      - 80
      - 80
      - 20 of the skew limit
-     - 75.3
-     - 74.4
+     - 69.6
+     - 67.9
    * - latest late arrival
      - 570
      -
      - 30 of the insertion limit
-     - 561.0
+     - 557.6
      -
    * - top's register mean
      - at most 490
      -
      - from insertion
-     - 487.2
-     - 304.2
+     - 495.7
+     - 309.3
    * - top's registers, from their mean
      - ±40
      - ±40
      - from skew
-     - -26.9 to +37.6
-     - -21.4 to +34.6
+     - -39.0 to +26.0
+     - -32.1 to +24.4
    * - SRAM clock pins, from the top's mean
      - ±40
      - ±40
      - from skew
-     - -28.9 to +35.1
-     - -34.7 to +28.7
+     - -32.0 to -7.1
+     - -35.7 to +1.0
    * - trunk to each cluster pin
      - its floor
      - the same trunk
      -
-     - 193.7 to 195.4
-     - 114.2 to 116.0
+     - 195.7 to 196.9
+     - 116.0 to 117.2
    * - cluster pin to its registers' mean
      - at most 309
      - the same tree
      - from insertion
-     - 276.5 to 277.0
-     - 164.1 to 164.5
+     - 276.6 to 276.9
+     - 164.3 to 164.5
    * - cluster register mean, from the top's
      - -2.5 to +15
      - ±15
      - from skew, over both corners
-     - -16.9 to -14.8
-     - -25.8 to -23.8
+     - -23.3 to -22.1
+     - -29.0 to -27.7
    * - cluster registers, from their mean
      - ±25
      - ±25
      - from skew
-     - -20.9 to +26.9
-     - -14.0 to +30.4
+     - -20.4 to +23.4
+     - -14.5 to +24.8
    * - the four cluster pins, spread
      - 4
      - 4
      - from skew
-     - 1.7
-     - 1.8
+     - 1.2
+     - 1.2
 
-Run s's figures come from its flat sessions (``make checks``). The check
+Run u's figures come from its flat sessions (``make checks``). The check
 judges the clock targets on the ``func`` sessions and requires the ``shift``
 sessions to give the same arrival, within 0.1 ps, at every sink. Case
-analysis on ``scan_en`` and ``test_mode`` reaches no clock path, so a
-difference would mean a broken session. In run s the two modes agree within
-0.0 ps at every sink.
+analysis on ``scan_en`` and ``test_mode`` reaches no clock path once the
+sessions read the clock gates as sign-off does (each gate passes the clock
+with its test enable held at 1), so a difference would mean a broken
+session. In run u the two modes agree within 0.0 ps at every sink.
 
-Run s meets the spread and insertion targets and misses two group targets:
+Run u meets the spread and insertion targets and misses three group
+targets, all with the tree of run t:
 
-- One register of each copy, ``u_swap_ctrl/g_read[3].read_word[47]``, lies
-  26.8 to 26.9 ps after its copy's mean at SS and 30.4 ps at FF, beyond the
-  25 ps.
+- The top's register mean is 495.7 ps at SS, over its 490 ps.
 - Every cluster's mean lies below its range at both corners. The clock-tree
   stage aimed the trunk at the top's mean at SS, and the corner divergence
-  above then puts each cluster 23.8 to 25.8 ps ahead of the top's mean at
+  above then puts each cluster 27.7 to 29.0 ps ahead of the top's mean at
   FF.
+- The hub's registers, below.
 
 Top ports
 ---------
@@ -355,8 +355,8 @@ Port budgets count from the mean clock arrival at the port registers,
 through the ``at_mean_arrival`` reference of the sign-off SDC procedures, so
 that they do not depend on the insertion delay.
 
-In run s the top's ECO repaired hold at the 151 input ports on ``core_clk``
-for a launch 14.7 ps before the budget's reference register, which it
+In run u the top's ECO repaired hold at the 151 input ports on ``core_clk``
+for a launch 16.2 ps before the budget's reference register, which it
 picks on the route's extraction as sign-off does. Flat timing of
 both levels averages over the cluster registers too, which arrive earlier
 than the top's, so in flat timing these ports launch earlier than in
@@ -539,89 +539,95 @@ side, with output delays of 718.25 / -20 ps on ``ret_*`` and the functional
 shift their 5,000 / -20 ps gives 28 to 4,970 ps. The windows in the table
 are the budget, and the check judges them.
 
-Run s against the windows
+Run u against the windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flat check (``make checks``, ``cluster_budgets``) judges every window in
 all four placements, at SS and FF, in both modes. It also requires every
 port group of every copy in every session, with its full count of bits, and
-a hub register for every data bit. A missing group stops the check. On run s
-it fails with 1,298 misses (run q: 1,339). The table gives the worst figure
-over copies, corners and modes. The driving side is the top for inputs and
-the cluster for outputs.
+a hub register for every data bit. A missing group stops the check. On run u
+it fails with 690 misses (run t: 1,349 by the same check; run s: 1,298
+before the flat sessions' mend). The table gives the worst figure over
+copies, corners and modes. The driving side is the top for inputs and the
+cluster for outputs.
 
-.. list-table:: Run s, ps after the mean
+.. list-table:: Run u, ps after the mean
    :header-rows: 1
 
    * - Ports
      - Driving side, earliest / latest
      - Receiving side, needs from / by
    * - ``rst_n``, ``smp_*``, ``code_*``, ``issue_*``
-     - 50.4 / 447.3
-     - -38.8 / 926.1 (func)
+     - 81.9 / 447.9
+     - 25.9 / 788.3 (func)
    * - ``ret_*``
-     - 37.0 / 260.9
-     - 61.1 / 948.2 (func)
+     - 36.8 / 276.2
+     - 30.5 / 811.5 (func)
    * - ``scan_in``, func
-     - 23.7 / 654.5
-     - 1.1 / 894.8
+     - 71.4 / 772.9
+     - 23.4 / 854.3
    * - ``scan_out``, func
-     - 43.2 / 271.8
-     - -112.1 / 483.9
+     - 43.0 / 265.7
+     - -39.3 / 381.9
    * - ``scan_in``, shift
-     - 38.2 / 4,207.8
-     - 1.1 / 9,876.5
+     - 71.4 / 4,312.9
+     - 23.4 / 9,836.1
    * - ``scan_out``, shift
-     - 43.2 / 271.8
-     - -98.2 / 5,941.0
+     - 43.0 / 265.7
+     - -39.3 / 5,823.7
 
-The hub's registers are clocked 4.4 to 45.0 ps after the copy's register
-mean at SS and 16.1 to 45.8 ps at FF. Flat setup and hold pass on every one
+The hub's registers are clocked 3.5 to 36.4 ps after the copy's register
+mean at SS and 14.7 to 36.2 ps at FF. Flat setup and hold pass on every one
 of these paths, so the misses below are of the budgets, not of timing. The
 counts were taken from a listing of every miss, made by the same check
 outside the build (its report lists the first 40):
 
-.. list-table:: Run s misses
+.. list-table:: Run u misses
    :header-rows: 1
 
    * - Miss
      - func
      - shift
-   * - ``ret_*``, return register needs the output after 20 ps
-     - 238
-     - 238
+   * - ``ret_*``, return register needs the output after 20 ps, at FF
+     - 49
+     - 49
    * - hub register outside 0 to 10 ps at FF
      - 544
      -
-   * - ``issue_*`` and ``code_valid`` before 70 ps at FF
-     - 24
-     - 24
-   * - ``scan_in`` before 70 ps
-     - 134
-     - 80
+   * - ``scan_in`` after 730 ps at SS
+     - 39
+     -
    * - cluster register mean outside its range, four copies at both corners
      - 8
      -
-   * - one cluster register beyond 25 ps of its mean, four copies at both
-       corners
-     - 8
+   * - the top's register mean over 490 ps at SS
+     - 1
      -
 
-- Return outputs. The path runs from the copy's ``ret_*`` register through
-  its port buffer and the channel to ``u_spine/g_return[c].u_return``. The
-  hub's return registers are clocked late, and the top's part of the path
-  is the channel wire and one gate or hold buffer, 13.8 to 16.8 ps in the
-  three return paths of the flat hold report at FF. The top's hold repair
-  times the path against the cluster's timing view, whose outputs leave
-  later than the window's edge, so it puts in none of the delay that the
-  window asks for.
+- Delay buffers. The top's ECO puts a chain of ``BUFx2`` delay buffers on
+  the top's side of each cluster pin whose window the top misses, after its
+  own repairs: ahead of an input that arrives before 70 ps, behind an output
+  whose hub register needs it after 20 ps. It times each round on wires
+  estimated from the placement, against the copy's mean taken as its clock
+  pin's arrival plus the views' latency, and spreads each chain along the
+  wire. In run u it put 743 buffers at 320 pins (``eco_windows.rpt``). Every
+  input now arrives after 70 ps, and no issue, code or sample input misses.
+- Return outputs. The estimates read the return paths at FF slower than the
+  extraction does, so 49 of 132 still need their data up to 30.5 ps after
+  the mean at FF (10.5 ps past the window's edge).
+- Scan inputs. Their window is 660 ps wide, and they come from the chip's
+  pins with a budget of 0 to 460 ps. The chains that brought them past
+  70 ps at FF put 39 of them up to 772.9 ps at SS, past 730: the estimates
+  read those wires faster than the extraction does.
 - Hub registers. The clusters run ahead of the top's tree at FF (see Clock
-  latency), and the hub's leaves for one copy spread over up to 22.3 ps,
+  latency), and the hub's leaves for one copy spread over up to 20.7 ps,
   more than twice the window.
-- Data inputs. The top's hold repair sizes the hub launch's delay cells
-  against the view's hold checks, not against the window.
-- Scan inputs. They come from the chip's pins, whose budget has no minimum
-  delay, through the spine's buffers with no delay cells.
+- Spreading. A chain of one buffer stays at its cluster pin, so its input
+  takes the whole wire: two such buffers on ``scan_in[111]`` and
+  ``scan_in[101]`` of ``u_cluster_2`` see 333.7 and 323.5 ps of slew at SS,
+  over the 320 ps limit, and fail sign-off. Placing the buffers of a chain
+  of n at 1/(n+1) to n/(n+1) of the way would give every chain's first
+  buffer a share of the wire; that is not built.
 
 Next fix
 ~~~~~~~~
@@ -630,9 +636,11 @@ The misses need a rebuild of the cluster and the top. The clock-tree stage
 must aim each cluster's register mean 6 ps after the top's at SS and stop
 within 6.5 ps of that aim, which needs a delay step at the hub of at most
 13 ps against a ``BUFx4``'s 24 ps. It must also balance the hub's leaves
-into the FF window. The top's hold repair must size the hub launch and the
-return paths against the windows rather than against the cluster's view,
-and put delay cells on the scan inputs up to 70 ps. The cluster's
+into the FF window. The ECO's delay buffers must be spread so that each
+buffer, the first one too, drives a share of its wire, and their rounds
+timed on wires nearer the extraction's than the placement estimates, with
+the return paths' margin at FF and the scan inputs' at SS widened by what
+run u's flat check found (10.5 and 42.9 ps). The cluster's
 constraints must take output delays of 688.25 / -12 ps on ``ret_*`` and the
 functional ``scan_out``, -12 ps as the shift minimum on ``scan_out``, and an
 input delay of 730 ps as the functional maximum on ``scan_in``. Run q's
@@ -762,7 +770,7 @@ bumps, not at one point per bump. For the top's sign-off we take this feed:
 
 ``scripts/bump_sources.py`` writes these points into the top's sign-off
 configuration from the database. A cluster is fed over all its M5 supply
-pins. Run s measured:
+pins. Run u measured the top, and run t the cluster:
 
 .. list-table::
    :header-rows: 1
@@ -785,16 +793,16 @@ pins. Run s measured:
    * - ``cor_cluster``
      - VDD
      - its M5 supply pins
-     - 0.370% (2.59 mV)
+     - 0.361% (2.53 mV)
      - at a clock leaf buffer
    * - ``cor_cluster``
      - VSS
      - its M5 supply pins
-     - 0.360% (2.52 mV)
+     - 0.351% (2.46 mV)
      - at the same buffer
 
 The project's IR share check adds the worst rails of the two levels, which
-gives 2.419% against the 3% limit. If the chip's bumps over the block are
+gives 2.410% against the 3% limit. If the chip's bumps over the block are
 sparser than the feed above, the top's figure no longer holds, and the
 analysis must be run again with the chip's own bump map.
 
@@ -834,7 +842,7 @@ an inverting output, so a chain of odd length inverts the pattern. Each
 build lists the members of every chain in its ``scan_chains.txt``. No chain
 ends on a synchronizer's first stage.
 
-In run s, ``make scan-sim`` shifted a pattern through every chain of the
+In run u, ``make scan-sim`` shifted a pattern through every chain of the
 routed netlists: the cluster's 20 chains on the cluster alone, and all 136
 top ports with the cluster's netlist in every cluster instance. Both ended
 ``SCAN PASS``. That simulation drives both clock pins from one 100 MHz clock
@@ -931,40 +939,40 @@ Each view is read back once:
   cluster's SS view, which must give every port the slack that the writing
   session gave it.
 
-Read-back in run s
+Read-back in run u
 ~~~~~~~~~~~~~~~~~~
 
-``make handoff`` ran inside run s's ``make signoff`` and ended
+``make handoff`` ran beside run u's sign-off of the top and ended
 ``PASS hand-off read-back: every view was read``:
 
 - Both GDS files read back in KLayout: one top cell each, every cell a LEF
   macro or a via, only the SRAMs empty, the four cluster copies at their
-  DEF places and orientations, each with the 486,759 instances and every
+  DEF places and orientations, each with the 487,498 instances and every
   layer's shapes of ``cor_cluster.gds``.
 - The top's abstract: 330.048 x 345.6 um, class BLOCK, 461 pins (459
   signal pins and the VDD and VSS pins on M9), M1 to M7 blocked over the
   outline less the notch, the M8 straps as 64 obstructions, nothing in the
   notch. Each corner's model has exactly the LEF's signal pins.
 - Both SDC files give every one of the 459 ports the slack of the writing
-  session, within 0.000 ps (func: setup +3.268 ps, hold +9.840 ps at SS;
-  shift: +826.342 ps and +19.974 ps).
+  session, within 0.000 ps (func: setup +3.839 ps, hold +12.130 ps at SS;
+  shift: +829.665 ps and +19.729 ps).
 - The models against flat timing (1,816 figures a corner)::
 
-    ss: 1816 figures, 20 within 2.0 ps, 1796 misses; against flat timing without derates the largest difference is 84.02 ps
-    tt: 1816 figures, 56 within 2.0 ps, 1760 misses; against flat timing without derates the largest difference is 56.83 ps
-    ff: 1816 figures, 125 within 2.0 ps, 1691 misses; against flat timing without derates the largest difference is 41.62 ps
-    ff misses, not explained by derate or cluster view: 329, largest 21.66 ps
-    ff misses, on-chip variation: the model carries no derate: 496, largest 23.35 ps
-    ff misses, path through a cluster: its timing view against its netlist: 366, largest 52.19 ps
-    ff misses, the model has one clock-to-output arc, the late one: 500, largest 64.91 ps
-    ss misses, not explained by derate or cluster view: 335, largest 31.16 ps
-    ss misses, on-chip variation: the model carries no derate: 496, largest 35.51 ps
-    ss misses, path through a cluster: its timing view against its netlist: 465, largest 82.89 ps
-    ss misses, the model has one clock-to-output arc, the late one: 500, largest 120.24 ps
-    tt misses, not explained by derate or cluster view: 340, largest 25.10 ps
-    tt misses, on-chip variation: the model carries no derate: 496, largest 27.88 ps
-    tt misses, path through a cluster: its timing view against its netlist: 424, largest 66.58 ps
-    tt misses, the model has one clock-to-output arc, the late one: 500, largest 85.09 ps
+    ss: 1816 figures, 4 within 2.0 ps, 1812 misses; against flat timing without derates the largest difference is 84.92 ps
+    tt: 1816 figures, 18 within 2.0 ps, 1798 misses; against flat timing without derates the largest difference is 57.53 ps
+    ff: 1816 figures, 84 within 2.0 ps, 1732 misses; against flat timing without derates the largest difference is 42.08 ps
+    ff misses, not explained by derate or cluster view: 329, largest 20.63 ps
+    ff misses, on-chip variation: the model carries no derate: 801, largest 24.04 ps
+    ff misses, path through a cluster: its timing view against its netlist: 102, largest 22.98 ps
+    ff misses, the model has one clock-to-output arc, the late one: 500, largest 66.25 ps
+    ss misses, not explained by derate or cluster view: 339, largest 30.50 ps
+    ss misses, on-chip variation: the model carries no derate: 564, largest 36.89 ps
+    ss misses, path through a cluster: its timing view against its netlist: 409, largest 43.30 ps
+    ss misses, the model has one clock-to-output arc, the late one: 500, largest 120.69 ps
+    tt misses, not explained by derate or cluster view: 340, largest 24.21 ps
+    tt misses, on-chip variation: the model carries no derate: 703, largest 29.25 ps
+    tt misses, path through a cluster: its timing view against its netlist: 255, largest 30.11 ps
+    tt misses, the model has one clock-to-output arc, the late one: 500, largest 84.92 ps
 
   The misses that the derates do not explain are listed one by one in
   ``readback.rpt``. Those through a cluster rest on the cluster's view
@@ -975,8 +983,8 @@ team must allow for both:
 
 - Each output has one clock-to-output arc, the late one. At hold, the
   chip's capture register needs the output's earliest change, which lies
-  well before it (for a rising ``result_data[0]`` at SS the model gives 611.8 ps
-  where flat timing gives 534.4 ps as the earliest). Take the early
+  well before it (for a rising ``result_data[0]`` at SS in run u the model gives 632.3 ps
+  where flat timing gives 551.9 ps as the earliest). Take the early
   figures for hold from the read-back report's flat columns, or time the
   block flat.
 - The models carry no derate, so the chip's own on-chip variation applies

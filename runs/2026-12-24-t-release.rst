@@ -276,7 +276,10 @@ The ring inputs have a minimum input delay of 0 ps against ``ring_clk``.
 Sign-off times the same paths with a BUFx2 driving every input and passes
 them (``hold/shift/SS`` +11.4 ps on ``ring_in_data[5]`` to
 ``storage[2][5]``); the flat sessions read the constraints with no driving
-cell. In run s the flat hold was +3.2 ps. The miss was found after the
+cell. (Run u found this cause wrong: both read the same BUFx2. The flat
+sessions chose the ring inputs' reference register while the shift mode's
+case analysis left every gated register without a clock, about 30 ps
+earlier than sign-off's; see run u's record.) In run s the flat hold was +3.2 ps. The miss was found after the
 layout and the routed top was not repaired: the fix is hold delay on the
 ring inputs at the top's ECO, judged against the flat sessions, which
 needs a new top layout. The miss stands in ``signoff/pending``.

@@ -380,3 +380,14 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 82,906
      - 12,216.6
+   * - `u <2026-12-25-u-top-eco-windows.rst>`_
+     - 9b5d12b
+     - stibnite_cor
+     - run t's routed top: ECO with delay buffers at the cluster ports' windows, trim, patch (none), retrim, sign-off (FAIL: slew at two of those buffers; OPEN: size, mutants)
+     - +3.8
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 83,649
+     - 12,270.7
