@@ -126,9 +126,12 @@ trace add execution read_routed_timing leave flat_port_hold_after_extraction
 # arrival at SS stays inside its window and the setup slack through the pin stays above the floor.
 set window_budgets {rst_n {70 450} smp_* {70 450} code_* {70 450} issue_* {70 450} scan_in* {70 730}
                     ret_* {20 300} scan_out* {20 300}}
+# The estimates read the chains faster than the extraction: in run u the flat check found scan
+# inputs up to 42.9 ps past their latest bound at SS (15 ps margin) and return outputs needed up to
+# 10.5 ps past their earliest bound at FF (10 ps margin). The margins below cover those gaps.
 set window_input_margin 5              ;# ps past the earliest bound, on the estimated mean
-set window_late_margin 15              ;# ps inside the latest bound, at SS
-set window_output_margin 10            ;# ps inside the earliest bound, on the estimated mean
+set window_late_margin 60              ;# ps inside the latest bound, at SS
+set window_output_margin 25            ;# ps inside the earliest bound, on the estimated mean
 set window_setup_floor 30              ;# ps of setup slack through the pin
 set window_buffer BUFx2_ASAP7_75t_R    ;# the cell that the hold repair uses
 set window_step {ss 20 ff 12}          ;# ps a buffer is taken to add, a little over its delay
@@ -325,11 +328,14 @@ proc spread_chain {iterm direction} {
         set far_x [expr {$far_x + $x / double([llength $far])}]
         set far_y [expr {$far_y + $y / double([llength $far])}]
     }
-    # The chain is listed from the pin outwards. An input's buffer k from the pin sits k/count of
-    # the way to its driver; an output's sits k/count of the way to its loads.
-    set k 0
+    # The chain is listed from the pin outwards. Counting from 1 at the pin, an input's buffer k
+    # sits k/(count + 1) of the way to its driver and an output's k/(count + 1) of the way to its
+    # loads, so that the driver and every buffer take an equal share. In run u the first buffer
+    # sat at the pin (k/count from 0): a chain of one then left the whole wire to the port's input
+    # buffer, and two such scan inputs saw 333.7 and 323.5 ps of slew at SS.
+    set k 1
     foreach buffer $chain {
-        set share [expr {double($k) / $count}]
+        set share [expr {double($k) / ($count + 1)}]
         $buffer setLocation [expr {round($pin_x + $share * ($far_x - $pin_x))}] [expr {round($pin_y + $share * ($far_y - $pin_y))}]
         incr k
     }
