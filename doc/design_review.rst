@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL, by reviewers who had only the
 requirements and the plan, each working concrete cases through it. The
 first review's findings are DR-1 to DR-15, the second's R2-1 to R2-6. The
 table keeps each failing case, its severity, the fix, and the testbench run
-(``+test=NAME``, doc/testbench.rst) or flow run that covers it. Runs are
+(``+test=NAME``, Top-level testbench) or flow run that covers it. Runs are
 records in runs/.
 
 .. list-table::
@@ -69,7 +69,7 @@ records in runs/.
      - boundary hold short by 7 to 13 ps on about 440 cluster inputs
      - serious
      - 70 ps minimum input delay at the cluster ports, delay cells at the hub
-     - cluster SDC (doc/integration.rst); ``make checks-boundary-hold``
+     - cluster SDC (Stibnite-COR integration notes, Cluster ports); ``make checks-boundary-hold``
        (flat hold at the cluster inputs of all four copies): passes in run
        q, worst +13.6 ps at FF
    * - DR-8

@@ -6,7 +6,7 @@ correlates each one against the last complete millisecond of front-end
 samples, and streams the results to the baseband processor. This note gives
 everything that can be seen at the ports and registers of both levels, with
 the arithmetic that fixes every result bit. The architecture and the
-physical plan are in the specification (doc/plan.rst).
+physical plan are in Stibnite-COR specification.
 
 All times are in cycles of ``core_clk`` (982.08 MHz) unless a ring cycle is
 named. An epoch is one millisecond of samples, 4,092 sample words.

@@ -11,10 +11,10 @@ front end's 16.368 MHz sample clock, as a top level with nine 256x128 SRAMs
 and one hardened cluster, with four 256x64 SRAMs, placed four times.
 
 What is seen at the ports and registers, with the arithmetic that fixes
-every result bit, is in the interface specification (doc/interface.rst).
+every result bit, is in Stibnite-COR interface.
 This document gives the architecture, the timing of a pass, the clocks and
-the physical plan. The floorplan's derived numbers are in doc/floorplan.rst
-and the budgets at the cluster boundary in doc/integration.rst.
+the physical plan. The floorplan's derived numbers are in Floorplan
+and the budgets at the cluster boundary in Stibnite-COR integration notes.
 
 Levels
 ------
@@ -198,7 +198,7 @@ phase 0, the code position from the code phase, and for GPS the ``G1`` and
 bank during a pass. The scheduler keeps, for each entry, whether it is
 allocated, lapped, in flight, and its epoch phase (new, served in the
 latched epoch, due, missed), and knows whether its next pass is the last.
-The rules are in doc/interface.rst, "Requests".
+The rules are in Stibnite-COR interface, "Requests".
 
 Resets
 ------
