@@ -10,14 +10,13 @@ and four 256x64 context banks, four times: ``u_cluster_0`` (R0),
 ``core_clk`` runs at 982.08 MHz and the register ring's ``ring_clk`` at
 100 MHz.
 
-The figures in these notes are from run u unless another run is named
-(run record "Run u: the top's ECO again, with delay buffers at the cluster
-ports"). Run u made the top again from its ECO on, on run t's routed
+The figures in these notes are from run v unless another run is named
+(run record "Run v: the top's ECO again, each window buffer driving a share
+of its wire"). Run v made the top again from its ECO on, on run t's routed
 database; the cluster and the top's stages up to routing are run t's
 (release 1.1, run record "Run t: release 1.1, the ring node's mend laid
-out"). In run u the top ends ``SIGNOFF FAIL`` on signal slew at two delay
-buffers of its ECO, and open on its size and its mutants; flat timing
-passes in both modes, and the cluster budgets miss by 690.
+out"). In run v the top ends ``SIGNOFF OPEN`` on its size and its mutants;
+flat timing passes in both modes, and the cluster budgets miss by 657.
 
 Outline and pins
 ----------------
@@ -99,7 +98,7 @@ Layers, halos and keep-outs
      - power only, with the supply pins on M9
      - none
 
-Routing stops at M7 at the top and at M5 in the cluster. In run u the top's
+Routing stops at M7 at the top and at M5 in the cluster. In run v the top's
 signal wires lie on M2 to M7 and the cluster's on M2 to M5. The cluster's
 abstract obstructs M1 to M5 over its whole outline, so the top reaches a
 cluster only at its pins and crosses it on M6 and M7.
@@ -173,7 +172,7 @@ less the cluster's own mean latency, which the final cluster views give.
 While the pins are early the stage adds ``BUFx4`` delay buffers at the hub,
 and while they are late it adds ``BUFx12`` delay buffers ahead of the top's
 own tree. It stops when the pins are within 12 ps of the aim or a step
-crosses it. In run t, whose tree run u keeps, the trunk alone was late
+crosses it. In run t, whose tree run v keeps, the trunk alone was late
 (cluster pins at 229.7 ps against an aim of 226.3 ps in the stage's
 estimate) and the stage put one delay buffer ahead of the top's tree and
 none at the hub. After routing, the ECO gives a ``BUFx4`` to any top leaf
@@ -260,51 +259,51 @@ SRAM clock pins
    to the top's window, which a bank meets when it stays within its
    cluster's own window.
 
-.. list-table:: Clock latency targets and run u, ps
+.. list-table:: Clock latency targets and run v, ps
    :header-rows: 1
 
    * - Target
      - SS
      - FF
      - Margin
-     - Run u, SS
-     - Run u, FF
+     - Run v, SS
+     - Run v, FF
    * - every flop and SRAM clock pin, spread
      - 80
      - 80
      - 20 of the skew limit
-     - 69.6
+     - 67.2
      - 67.9
    * - latest late arrival
      - 570
      -
      - 30 of the insertion limit
-     - 557.6
+     - 555.6
      -
    * - top's register mean
      - at most 490
      -
      - from insertion
-     - 495.7
-     - 309.3
+     - 496.0
+     - 309.8
    * - top's registers, from their mean
      - ±40
      - ±40
      - from skew
-     - -39.0 to +26.0
-     - -32.1 to +24.4
+     - -38.8 to +23.7
+     - -33.5 to +24.3
    * - SRAM clock pins, from the top's mean
      - ±40
      - ±40
      - from skew
-     - -32.0 to -7.1
-     - -35.7 to +1.0
+     - -31.8 to -6.8
+     - -35.8 to +0.5
    * - trunk to each cluster pin
      - its floor
      - the same trunk
      -
-     - 195.7 to 196.9
-     - 116.0 to 117.2
+     - 196.3 to 196.7
+     - 116.4 to 116.9
    * - cluster pin to its registers' mean
      - at most 309
      - the same tree
@@ -315,8 +314,8 @@ SRAM clock pins
      - -2.5 to +15
      - ±15
      - from skew, over both corners
-     - -23.3 to -22.1
-     - -29.0 to -27.7
+     - -23.1 to -22.5
+     - -29.1 to -28.4
    * - cluster registers, from their mean
      - ±25
      - ±25
@@ -327,24 +326,24 @@ SRAM clock pins
      - 4
      - 4
      - from skew
-     - 1.2
-     - 1.2
+     - 0.4
+     - 0.5
 
-Run u's figures come from its flat sessions (``make checks``). The check
+Run v's figures come from its flat sessions (``make checks``). The check
 judges the clock targets on the ``func`` sessions and requires the ``shift``
 sessions to give the same arrival, within 0.1 ps, at every sink. Case
 analysis on ``scan_en`` and ``test_mode`` reaches no clock path once the
 sessions read the clock gates as sign-off does (each gate passes the clock
 with its test enable held at 1), so a difference would mean a broken
-session. In run u the two modes agree within 0.0 ps at every sink.
+session. In run v the two modes agree within 0.0 ps at every sink.
 
-Run u meets the spread and insertion targets and misses three group
+Run v meets the spread and insertion targets and misses three group
 targets, all with the tree of run t:
 
-- The top's register mean is 495.7 ps at SS, over its 490 ps.
+- The top's register mean is 496.0 ps at SS, over its 490 ps.
 - Every cluster's mean lies below its range at both corners. The clock-tree
   stage aimed the trunk at the top's mean at SS, and the corner divergence
-  above then puts each cluster 27.7 to 29.0 ps ahead of the top's mean at
+  above then puts each cluster 28.4 to 29.1 ps ahead of the top's mean at
   FF.
 - The hub's registers, below.
 
@@ -355,7 +354,7 @@ Port budgets count from the mean clock arrival at the port registers,
 through the ``at_mean_arrival`` reference of the sign-off SDC procedures, so
 that they do not depend on the insertion delay.
 
-In run u the top's ECO repaired hold at the 151 input ports on ``core_clk``
+In run v the top's ECO repaired hold at the 151 input ports on ``core_clk``
 for a launch 16.2 ps before the budget's reference register, which it
 picks on the route's extraction as sign-off does. Flat timing of
 both levels averages over the cluster registers too, which arrive earlier
@@ -539,64 +538,67 @@ side, with output delays of 718.25 / -20 ps on ``ret_*`` and the functional
 shift their 5,000 / -20 ps gives 28 to 4,970 ps. The windows in the table
 are the budget, and the check judges them.
 
-Run u against the windows
+Run v against the windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flat check (``make checks``, ``cluster_budgets``) judges every window in
 all four placements, at SS and FF, in both modes. It also requires every
 port group of every copy in every session, with its full count of bits, and
-a hub register for every data bit. A missing group stops the check. On run u
-it fails with 690 misses (run t: 1,349 by the same check; run s: 1,298
-before the flat sessions' mend). The table gives the worst figure over
+a hub register for every data bit. A missing group stops the check. On run v
+it fails with 657 misses (run u: 690; run t: 1,349 by the same check; run
+s: 1,298 before the flat sessions' mend). The table gives the worst figure over
 copies, corners and modes. The driving side is the top for inputs and the
 cluster for outputs.
 
-.. list-table:: Run u, ps after the mean
+.. list-table:: Run v, ps after the mean
    :header-rows: 1
 
    * - Ports
      - Driving side, earliest / latest
      - Receiving side, needs from / by
    * - ``rst_n``, ``smp_*``, ``code_*``, ``issue_*``
-     - 81.9 / 447.9
-     - 25.9 / 788.3 (func)
+     - 80.8 / 468.9
+     - 26.0 / 787.0 (func)
    * - ``ret_*``
-     - 36.8 / 276.2
-     - 30.5 / 811.5 (func)
+     - 37.0 / 277.6
+     - 15.9 / 794.8 (func)
    * - ``scan_in``, func
-     - 71.4 / 772.9
-     - 23.4 / 854.3
+     - 41.0 / 715.1
+     - 19.5 / 802.4
    * - ``scan_out``, func
-     - 43.0 / 265.7
-     - -39.3 / 381.9
+     - 43.7 / 265.5
+     - -41.0 / 386.5
    * - ``scan_in``, shift
-     - 71.4 / 4,312.9
-     - 23.4 / 9,836.1
+     - 41.0 / 4,255.1
+     - 19.5 / 9,784.2
    * - ``scan_out``, shift
-     - 43.0 / 265.7
-     - -39.3 / 5,823.7
+     - 43.7 / 265.5
+     - -41.0 / 5,828.2
 
-The hub's registers are clocked 3.5 to 36.4 ps after the copy's register
-mean at SS and 14.7 to 36.2 ps at FF. Flat setup and hold pass on every one
+The hub's registers are clocked 4.1 to 39.0 ps after the copy's register
+mean at SS and 15.8 to 38.7 ps at FF. Flat setup and hold pass on every one
 of these paths, so the misses below are of the budgets, not of timing. The
 counts were taken from a listing of every miss, made by the same check
 outside the build (its report lists the first 40):
 
-.. list-table:: Run u misses
+.. list-table:: Run v misses
    :header-rows: 1
 
    * - Miss
      - func
      - shift
-   * - ``ret_*``, return register needs the output after 20 ps, at FF
-     - 49
-     - 49
    * - hub register outside 0 to 10 ps at FF
      - 544
      -
-   * - ``scan_in`` after 730 ps at SS
-     - 39
-     -
+   * - ``scan_in`` before 70 ps at FF
+     - 30
+     - 30
+   * - ``scan_in`` before 70 ps at SS
+     - 20
+     - 20
+   * - ``rst_n`` after 450 ps at SS
+     - 2
+     - 2
    * - cluster register mean outside its range, four copies at both corners
      - 8
      -
@@ -609,25 +611,27 @@ outside the build (its report lists the first 40):
   own repairs: ahead of an input that arrives before 70 ps, behind an output
   whose hub register needs it after 20 ps. It times each round on wires
   estimated from the placement, against the copy's mean taken as its clock
-  pin's arrival plus the views' latency, and spreads each chain along the
-  wire. In run u it put 743 buffers at 320 pins (``eco_windows.rpt``). Every
-  input now arrives after 70 ps, and no issue, code or sample input misses.
-- Return outputs. The estimates read the return paths at FF slower than the
-  extraction does, so 49 of 132 still need their data up to 30.5 ps after
-  the mean at FF (10.5 ps past the window's edge).
+  pin's arrival plus the views' latency, with margins of 5 ps past the
+  earliest bound for inputs, 25 ps inside it for outputs and 60 ps inside
+  the latest bound at SS for inputs, and spreads each chain along the wire
+  so that the driver and every buffer drive an equal share. In run v it put
+  792 buffers at 285 pins (``eco_windows.rpt``). Every return output and
+  every issue, code and sample input is inside its window.
 - Scan inputs. Their window is 660 ps wide, and they come from the chip's
-  pins with a budget of 0 to 460 ps. The chains that brought them past
-  70 ps at FF put 39 of them up to 772.9 ps at SS, past 730: the estimates
-  read those wires faster than the extraction does.
+  pins with a budget of 0 to 460 ps. On the 20 scan inputs of each of
+  ``u_cluster_2`` and ``u_cluster_3`` the late arrival at SS already lay
+  within the ECO's 60 ps margin of 730 ps, so they got no buffer and arrive
+  41.0 to 69.5 ps after the mean. In run u, with a margin of 15 ps, the
+  same ports got buffers and 39 scan inputs arrived up to 772.9 ps at SS:
+  the estimates read those wires faster than the extraction does, and the
+  window is narrower than the spread of these ports' arrivals through the
+  top.
+- Cluster resets. ``rst_n`` of ``u_cluster_1`` and ``u_cluster_3`` arrives
+  465.9 and 468.9 ps after the mean at SS (447.9 ps at most in run u). It
+  needs no delay buffer, so the ECO does not judge its late bound.
 - Hub registers. The clusters run ahead of the top's tree at FF (see Clock
-  latency), and the hub's leaves for one copy spread over up to 20.7 ps,
+  latency), and the hub's leaves for one copy spread over up to 22.7 ps,
   more than twice the window.
-- Spreading. A chain of one buffer stays at its cluster pin, so its input
-  takes the whole wire: two such buffers on ``scan_in[111]`` and
-  ``scan_in[101]`` of ``u_cluster_2`` see 333.7 and 323.5 ps of slew at SS,
-  over the 320 ps limit, and fail sign-off. Placing the buffers of a chain
-  of n at 1/(n+1) to n/(n+1) of the way would give every chain's first
-  buffer a share of the wire; that is not built.
 
 Next fix
 ~~~~~~~~
@@ -636,11 +640,10 @@ The misses need a rebuild of the cluster and the top. The clock-tree stage
 must aim each cluster's register mean 6 ps after the top's at SS and stop
 within 6.5 ps of that aim, which needs a delay step at the hub of at most
 13 ps against a ``BUFx4``'s 24 ps. It must also balance the hub's leaves
-into the FF window. The ECO's delay buffers must be spread so that each
-buffer, the first one too, drives a share of its wire, and their rounds
-timed on wires nearer the extraction's than the placement estimates, with
-the return paths' margin at FF and the scan inputs' at SS widened by what
-run u's flat check found (10.5 and 42.9 ps). The cluster's
+into the FF window. The ECO's delay buffers must be timed on wires nearer
+the extraction's than the placement estimates, so that the scan inputs'
+narrow window can be met at both ends, and the ECO must hold every input's
+late bound, the cluster resets' too. The cluster's
 constraints must take output delays of 688.25 / -12 ps on ``ret_*`` and the
 functional ``scan_out``, -12 ps as the shift minimum on ``scan_out``, and an
 input delay of 730 ps as the functional maximum on ``scan_in``. Run q's
@@ -770,7 +773,7 @@ bumps, not at one point per bump. For the top's sign-off we take this feed:
 
 ``scripts/bump_sources.py`` writes these points into the top's sign-off
 configuration from the database. A cluster is fed over all its M5 supply
-pins. Run u measured the top, and run t the cluster:
+pins. Run v measured the top, and run t the cluster:
 
 .. list-table::
    :header-rows: 1
@@ -842,7 +845,7 @@ an inverting output, so a chain of odd length inverts the pattern. Each
 build lists the members of every chain in its ``scan_chains.txt``. No chain
 ends on a synchronizer's first stage.
 
-In run u, ``make scan-sim`` shifted a pattern through every chain of the
+In run v, ``make scan-sim`` shifted a pattern through every chain of the
 routed netlists: the cluster's 20 chains on the cluster alone, and all 136
 top ports with the cluster's netlist in every cluster instance. Both ended
 ``SCAN PASS``. That simulation drives both clock pins from one 100 MHz clock
@@ -939,10 +942,10 @@ Each view is read back once:
   cluster's SS view, which must give every port the slack that the writing
   session gave it.
 
-Read-back in run u
+Read-back in run v
 ~~~~~~~~~~~~~~~~~~
 
-``make handoff`` ran beside run u's sign-off of the top and ended
+``make handoff`` ran beside run v's sign-off of the top and ended
 ``PASS hand-off read-back: every view was read``:
 
 - Both GDS files read back in KLayout: one top cell each, every cell a LEF
@@ -954,25 +957,25 @@ Read-back in run u
   outline less the notch, the M8 straps as 64 obstructions, nothing in the
   notch. Each corner's model has exactly the LEF's signal pins.
 - Both SDC files give every one of the 459 ports the slack of the writing
-  session, within 0.000 ps (func: setup +3.839 ps, hold +12.130 ps at SS;
-  shift: +829.665 ps and +19.729 ps).
+  session, within 0.000 ps (func: setup +3.645 ps, hold +11.794 ps at SS;
+  shift: +830.561 ps and +19.812 ps).
 - The models against flat timing (1,816 figures a corner)::
 
-    ss: 1816 figures, 4 within 2.0 ps, 1812 misses; against flat timing without derates the largest difference is 84.92 ps
-    tt: 1816 figures, 18 within 2.0 ps, 1798 misses; against flat timing without derates the largest difference is 57.53 ps
-    ff: 1816 figures, 84 within 2.0 ps, 1732 misses; against flat timing without derates the largest difference is 42.08 ps
-    ff misses, not explained by derate or cluster view: 329, largest 20.63 ps
-    ff misses, on-chip variation: the model carries no derate: 801, largest 24.04 ps
-    ff misses, path through a cluster: its timing view against its netlist: 102, largest 22.98 ps
-    ff misses, the model has one clock-to-output arc, the late one: 500, largest 66.25 ps
-    ss misses, not explained by derate or cluster view: 339, largest 30.50 ps
-    ss misses, on-chip variation: the model carries no derate: 564, largest 36.89 ps
-    ss misses, path through a cluster: its timing view against its netlist: 409, largest 43.30 ps
-    ss misses, the model has one clock-to-output arc, the late one: 500, largest 120.69 ps
-    tt misses, not explained by derate or cluster view: 340, largest 24.21 ps
-    tt misses, on-chip variation: the model carries no derate: 703, largest 29.25 ps
-    tt misses, path through a cluster: its timing view against its netlist: 255, largest 30.11 ps
-    tt misses, the model has one clock-to-output arc, the late one: 500, largest 84.92 ps
+    ss: 1816 figures, 16 within 2.0 ps, 1800 misses; against flat timing without derates the largest difference is 84.61 ps
+    tt: 1816 figures, 37 within 2.0 ps, 1779 misses; against flat timing without derates the largest difference is 57.44 ps
+    ff: 1816 figures, 106 within 2.0 ps, 1710 misses; against flat timing without derates the largest difference is 42.04 ps
+    ff misses, not explained by derate or cluster view: 328, largest 20.67 ps
+    ff misses, on-chip variation: the model carries no derate: 579, largest 22.55 ps
+    ff misses, path through a cluster: its timing view against its netlist: 303, largest 53.43 ps
+    ff misses, the model has one clock-to-output arc, the late one: 500, largest 64.63 ps
+    ss misses, not explained by derate or cluster view: 339, largest 30.51 ps
+    ss misses, on-chip variation: the model carries no derate: 557, largest 35.83 ps
+    ss misses, path through a cluster: its timing view against its netlist: 404, largest 84.51 ps
+    ss misses, the model has one clock-to-output arc, the late one: 500, largest 120.44 ps
+    tt misses, not explained by derate or cluster view: 340, largest 24.23 ps
+    tt misses, on-chip variation: the model carries no derate: 549, largest 26.79 ps
+    tt misses, path through a cluster: its timing view against its netlist: 390, largest 67.90 ps
+    tt misses, the model has one clock-to-output arc, the late one: 500, largest 84.45 ps
 
   The misses that the derates do not explain are listed one by one in
   ``readback.rpt``. Those through a cluster rest on the cluster's view
@@ -983,8 +986,8 @@ team must allow for both:
 
 - Each output has one clock-to-output arc, the late one. At hold, the
   chip's capture register needs the output's earliest change, which lies
-  well before it (for a rising ``result_data[0]`` at SS in run u the model gives 632.3 ps
-  where flat timing gives 551.9 ps as the earliest). Take the early
+  well before it (for a rising ``result_data[0]`` at SS in run v the model gives 633.4 ps
+  where flat timing gives 553.0 ps as the earliest). Take the early
   figures for hold from the read-back report's flat columns, or time the
   block flat.
 - The models carry no derate, so the chip's own on-chip variation applies

@@ -391,3 +391,14 @@ ECO's extraction of the same database, before any repair, gave -17.0 ps and
      - clean
      - 83,649
      - 12,270.7
+   * - `v <2026-12-25-v-top-eco-spread.rst>`_
+     - 7bf217a
+     - stibnite_cor
+     - run t's routed top: ECO again with every window buffer driving a share of its wire and wider margins, trim, patch (none), retrim, sign-off (OPEN: size, mutants)
+     - +3.6
+     - 0
+     - +3.3
+     - 0
+     - clean
+     - 83,698
+     - 12,274.3

@@ -10,46 +10,42 @@ streams the energies to the baseband processor. It is built in ASAP7 at
 hardened cluster (`cor_cluster`, three engines and four 256x64 context banks)
 placed four times.
 
-![routed top level, run u](runs/images/stibnite_cor_routed_u.png)
+![routed top level, run v](runs/images/stibnite_cor_routed_v.png)
 
-**The top's layout at HEAD is run u's, made by the flow at 9b5d12b, and it
-is not signed off: sign-off fails its electrical check on two pins. Release
-1.1 is commit 14d2e61, made by run t (tag `v1.1`), whose top ended `SIGNOFF
-OPEN`. RTL frozen at b97347d, with two later changes (f821937 for a sign-off
-report, 29cc3fa for the ring node's status copies, both in the
+**The top's layout at HEAD is run v's, made by the flow at 7bf217a. It
+ends `SIGNOFF OPEN` on its size and its mutants, both in `signoff/pending`,
+as release 1.1's did. Release 1.1 is commit 14d2e61, made by run t (tag
+`v1.1`). RTL frozen at b97347d, with two later changes (f821937 for a
+sign-off report, 29cc3fa for the ring node's status copies, both in the
 specification). The cluster is run t's, and signed off.**
 
-Run u made the top again from its ECO on, in a clone whose build folder was
+Run v made the top again from its ECO on, in a clone whose build folder was
 a copy of run t's: `make LEVEL=stibnite_cor gds NUM_THREADS=8
 TOP_THREADS=12`, then `signoff run` on the top with `--record`, `make
 handoff` beside it, and the own checks (the record in `runs/` gives every
 step; the cluster's stages and sign-off did not run again). Its ECO puts
-743 delay buffers on the top's side of the cluster pins whose windows the
-top missed. `stibnite_cor` ends `SIGNOFF FAIL`: signal slew at SS reaches
-333.7 and 323.5 ps (limit 320) at the inputs of two of those buffers, on
-the scan inputs `scan_in[111]` and `scan_in[101]`, each the only buffer of
-its chain and so left at the cluster pin, at the end of the whole wire from
-the port's input buffer. Every other check passes or stands open as
-before: size (61,641 cells against 45,000) and the mutants `tool:` row, both
-in `signoff/pending`. Of the project's own checks, flat timing now passes
-in both modes, and the cluster budgets fail with 690 misses (run t: 1,349
-by the same check). The flat sessions had chosen the ring inputs' reference
-register while the shift mode's case analysis left every gated register
-without a clock, which made run t's flat hold miss in shift; they now read
-the clock gates as sign-off does (commit ff39604). The open items are
-listed below.
+792 delay buffers on the top's side of the cluster pins whose windows the
+top missed, each buffer of a chain driving an equal share of its wire.
+Every sign-off check of `stibnite_cor` passes but size (61,641 cells
+against 45,000) and the mutants `tool:` row. Of the project's own checks,
+flat timing passes in both modes at SS and FF, and the cluster budgets fail
+with 657 misses (run t: 1,349 by the same check; run s: 1,298). The flat
+sessions had chosen the ring inputs' reference register while the shift
+mode's case analysis left every gated register without a clock, which made
+run t's flat hold miss in shift; they now read the clock gates as sign-off
+does (commit ff39604). The open items are listed below.
 
 ## Targets and measured results
 
-Figures are from run u for the top and from run t, the release run, for the
+Figures are from run v for the top and from run t, the release run, for the
 cluster: `signoff run` on each level (extracted wires, clocks propagated, 5%
 derates and the limits' uncertainty) and `make checks` on both, unless
 another run is named.
 
 | Target | Limit | cor_cluster | stibnite_cor | State |
 | --- | --- | --- | --- | --- |
-| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off, `ret_data` outputs) | +3.8 ps (SS, sign-off); +3.8 ps flat | met |
-| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.2 ps (FF, sign-off); +3.2 ps flat (func, FF), +3.2 ps in shift | met |
+| Setup at 982.08 MHz | 0 ps | +4.2 ps (SS, sign-off, `ret_data` outputs) | +3.6 ps (SS, sign-off); +3.6 ps flat | met |
+| Hold, SS and FF | 0 ps | +3.2 ps (FF, sign-off) | +3.3 ps (FF, sign-off); +3.2 ps flat (func, FF), +3.2 ps in shift | met |
 | Pool rate, dwell-1 workload | at least 2,865 requests/ms | | 2,868.8 (testbench, sign-off) | met |
 | Testbench runs | all pass, under 40 s together | 6 of 6 on RTL and both netlists (gatesim); 36.1 s alone (run n) | 7 of 7 on RTL and both netlists (gatesim); sign-off's RTL simulation 34.6 s | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28), 75% (15) | 83% (25), 95% (19); the five survivors leave every top output trace unchanged (`make mutant-traces`, 126 of 126) | open at the top, in `signoff/pending` as a tool row |
@@ -58,14 +54,14 @@ another run is named.
 | Cluster utilization | 53% at RTL freeze | 53.3% at RTL freeze (`scripts/check_floorplan.py` on the placed cluster, window 52.5% to 53.5%); 59.0% routed by sign-off | | met |
 | Scan chains | at most 300 flops | 20 of 220 to 221, flushed on the routed netlist | 136 chains of 220 to 268 flops, flushed through the routed netlists of both levels | met |
 | SLVT share | at most 28% of cells | 0.01% | 1.7%; 0.60% flat | met |
-| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 557.6 ps flat at SS | met |
-| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off) | 69.6 ps flat at SS | met |
-| Clock slew | 60 ps at TT (limits) | 37.4 ps | 45.6 ps | met |
-| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 333.7 and 323.5 ps at SS on two delay buffers of the ECO (`budget_hold_59214788/A`, `budget_hold_60114797/A`); every other pin within the limit at every corner | **fails sign-off** |
-| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.43% | 6.85%, the ECO's 743 delay buffers at the cluster ports included | met |
+| Insertion delay | at most 600 ps, flat | 338.6 ps inside the cluster (SS, with the port driver) | 555.6 ps flat at SS | met |
+| Core skew, SRAM clock pins included | at most 100 ps, flat | 44.3 ps inside the cluster (sign-off) | 67.2 ps flat at SS, 67.9 ps at FF | met |
+| Clock slew | 60 ps at TT (limits) | 37.4 ps | 45.7 ps | met |
+| Signal slew | 320 ps at SS (limits) | met at every corner (electrical, 13 of 13) | 309.4 ps at SS (`u_spine/_3321_/Y`), every pin within the limit at every corner (electrical, 13 of 13) | met |
+| Hold buffers | under 8% (cluster), 10% (top) of cell area | 3.43% | 6.88%, the ECO's 792 delay buffers at the cluster ports included | met |
 | Static IR drop | 0.6% (cluster), 2.4% (top) | 0.36% | 2.05% at a cluster's supply pins (bump feed) | met; both levels 2.410% of 3% |
-| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | sign-off port skew 25.9 ps (limit 50.9); 690 flat misses of the derived cluster budgets over the four placements (run t: 1,349) | open, in `signoff/pending` |
-| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (154,608 markers of stock-block rules not judged) | met |
+| Port budgets | as in the limits and the integration notes (Cluster ports) | met (sign-off slack and port skew 23.8 ps) | sign-off port skew 26.1 ps (limit 50.9); 657 flat misses of the derived cluster budgets over the four placements (run t: 1,349) | open, in `signoff/pending` |
+| DRC, LVS, routing | clean | clean (11,933 markers of stock-block rules not judged) | routed with no router violation; LVS clean; DRC clean on 238 of 1,190 windows (155,189 markers of stock-block rules not judged) | met |
 
 The specification ("Sizes") gives the sizes against the estimates, with
 the cells of each unit from the synthesis.
@@ -78,32 +74,26 @@ the cells of each unit from the synthesis.
   their own, which the first estimate left out. With the four clusters the
   block is 192,281 cells flat against the requirements' figure of about
   107,000. Meeting the bar needs a scheduler rework, which is not made.
-- Signal slew at two of the ECO's delay buffers: sign-off fails its
-  electrical check at SS on `budget_hold_59214788/A` (333.7 ps) and
-  `budget_hold_60114797/A` (323.5 ps), limit 320 ps. Each is the only
-  buffer of its chain, on `scan_in[111]` and `scan_in[101]` of `u_cluster_2`,
-  and the ECO spreads a chain of n buffers from the pin outwards at 0 to
-  (n-1)/n of the way, so a chain of one stays at the pin and takes the whole
-  wire from the port's input buffer up the spine. The fix, spreading at
-  1/(n+1) to n/(n+1), needs the top's ECO and sign-off again, about two
-  hours, and is not made. No `signoff/pending` row covers it.
-- Top margins: setup is met by +3.8 ps at SS, and hold by +3.2 ps at
-  FF (run u's sign-off). The margin fixes named for the closure rebuild (a
+- Top margins: setup is met by +3.6 ps at SS, and hold by +3.3 ps at
+  FF (run v's sign-off). The margin fixes named for the closure rebuild (a
   job select copy per search group, a designed buffer tree for the sample
   broadcast, the return port registers at their pins) are not built.
-- The cluster budgets fail: 690 misses in run u (1,349 on run t's layout
-  by the same check; 1,298 in run s before the flat sessions' mend). 553
-  are clock targets of run t's tree: the hub registers 14.7 to 36.2 ps after
-  their copy's register mean at FF against 0 to 10 (544), each cluster's
-  mean 22.1 to 23.3 ps before the top's at SS and 27.7 to 29.0 ps at FF
-  (8), and the top's mean 495.7 ps at SS against 490. The other 137 are
-  ports that the ECO's delay buffers left outside their windows, timed on
-  placement estimates: 98 return outputs at FF (49 in each mode, up to
-  10.5 ps past the edge) and 39 scan inputs at SS (up to 42.9 ps late).
-  Every issue, code, sample and reset input is now inside its window
-  (integration notes, Run u against the windows). The flat window,
-  insertion and skew are met. The notes (Next fix) give the changes, which
-  need a rebuild of both levels.
+- The cluster budgets fail: 657 misses in run v (690 in run u; 1,349 on
+  run t's layout by the same check; 1,298 in run s before the flat
+  sessions' mend). 553 are clock targets of run t's tree: the hub registers
+  15.8 to 38.7 ps after their copy's register mean at FF against 0 to 10
+  (544), each cluster's mean 22.5 to 23.1 ps before the top's at SS and
+  28.4 to 29.1 ps at FF (8), and the top's mean 496.0 ps at SS against 490.
+  The other 104 are ports: 100 scan inputs of `u_cluster_2` and
+  `u_cluster_3` arrive 41.0 to 69.5 ps after the mean, against 70, since
+  the ECO left them without delay buffers to keep their late arrival at SS
+  60 ps inside its bound of 730; and `rst_n` of `u_cluster_1` and
+  `u_cluster_3` arrives 465.9 and 468.9 ps after the mean at SS, against
+  450 (each miss counted in both modes). Every return output and every
+  issue, code and sample input is inside its window (integration notes,
+  Run v against the windows). The flat window, insertion and skew are met.
+  The notes (Next fix) give the changes, which need a rebuild of both
+  levels.
 - The top's mutants stand in `signoff/pending` as a `tool:` row: the
   sign-off's equivalence proof stops at its CPU limit on the flattened top
   and leaves five survivors undecided (25 of 30 caught, 26 needed).
@@ -112,17 +102,17 @@ the cells of each unit from the synthesis.
   The row was tried again with signoff 1.6d in run n, at c4e10b1, at
   d6e0714 (`--only mutants`, 609 s), at 6be2489 (616 s), at 3e141d0 with
   patience raised from 4 to 48 (641 s), in run r, in run s, beside run
-  s at 4805149 (1,353 s), in run t (2,119 s) and in run u (1,735 s): the same 25 of 30, with the same five survivors
+  s at 4805149 (1,353 s), in run t (2,119 s), in run u (1,735 s) and in run v (1,652 s): the same 25 of 30, with the same five survivors
   undecided, each proof ending at the command's CPU limit, which patience
   does not raise.
-- Hand-off views: written and read back in run u (GDS, abstract and models,
+- Hand-off views: written and read back in run v (GDS, abstract and models,
   both SDC files: PASS). The top's Liberty models differ from flat timing
-  by more than 2 ps on 1,812 of 1,816 figures at SS, 1,798 at TT and 1,732
+  by more than 2 ps on 1,800 of 1,816 figures at SS, 1,779 at TT and 1,710
   at FF: 500 at each corner are the earliest output changes, which the
-  model's one (late) clock-to-output arc overstates, by up to 120.7 ps at
+  model's one (late) clock-to-output arc overstates, by up to 120.4 ps at
   SS, so the chip must not take hold at its capture registers from the
-  models; 564 to 801 are the derates that the models leave out; 102 to 409
-  run through a cluster, whose view stands in for its netlist; and 329 to
+  models; 549 to 579 are the derates that the models leave out; 303 to 404
+  run through a cluster, whose view stands in for its netlist; and 328 to
   340 are not explained by derate or cluster view (up to 30.5 ps at SS; not
   investigated). The integration notes (Hand-off views) give the limits.
 - The SPEF of each level is one extraction, used for every corner, and the
